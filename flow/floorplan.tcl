@@ -1,11 +1,10 @@
 # CORE SIZE
 # The core holds the standard cells with every flip-flop already counted as
 # its scan twin, plus the macros, at 53% utilization, in a rectangle 1.4
-# times as wide as it is tall.
+# times as wide as it is tall. The die is 1.4:1 too, so the side margins are
+# set from the south and north margins of two rows.
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect 1.4
-set core_margin_x 10.08
-set core_margin_y 11.34
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -49,6 +48,8 @@ set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 
 # The margins keep the core on the site and row grid of the die.
+set core_margin_y [expr {2 * $row_height}]
+set core_margin_x [expr {round(($aspect * ($core_height + 2 * $core_margin_y) - $core_width) / 2 / $site_width) * $site_width}]
 set core_x1 [expr {$core_margin_x + $core_width}]
 set core_y1 [expr {$core_margin_y + $core_height}]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_margin_x $core_margin_y $core_x1 $core_y1]
@@ -60,6 +61,11 @@ puts [format "Floorplan: core %.2f x %.2f um (%.3f mm2), aspect %.3f, utilizatio
   $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
   [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "Floorplan: die %.2f x %.2f um (%.4f mm2), aspect %.4f, margins %.2f um and %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
+  $core_margin_x $core_margin_y]
 
 # The floorplan's timing repair would upsize cells after they were counted.
 # A slack margin far below zero holds it off in this stage alone, and

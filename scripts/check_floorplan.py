@@ -8,6 +8,7 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
+DIE_ASPECT_TOLERANCE = 0.002
 CHANNEL_MIN_UM = 40.0
 CAPTURE_REACH_UM = 30.0
 CHAINS = 8
@@ -140,7 +141,7 @@ def main():
     check.expect(abs(width / height / ASPECT - 1) <= ASPECT_TOLERANCE,
                  "core aspect %.3f is not %.1f:1" % (width / height, ASPECT))
     die_aspect = (die[2] - die[0]) / (die[3] - die[1])
-    check.expect(abs(die_aspect / ASPECT - 1) <= ASPECT_TOLERANCE, "die aspect %.3f is not %.1f:1" % (die_aspect, ASPECT))
+    check.expect(abs(die_aspect - ASPECT) <= DIE_ASPECT_TOLERANCE, "die aspect %.4f is not %.1f:1" % (die_aspect, ASPECT))
 
     # PLACED DESIGN
     die, rows, components, pins, nets, regions, special = read_def(args.placed_def)

@@ -2,7 +2,8 @@
 import argparse
 import sys
 
-from check_floorplan import ASPECT, ASPECT_TOLERANCE, UTILIZATION, UTILIZATION_TOLERANCE, read_def, read_lef
+from check_floorplan import (ASPECT, ASPECT_TOLERANCE, DIE_ASPECT_TOLERANCE, UTILIZATION, UTILIZATION_TOLERANCE,
+                             read_def, read_lef)
 
 PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antenna")
 
@@ -47,11 +48,12 @@ def main():
     # and in the gaps by then, so they only have to stay inside its core.
     final_die, final_rows, final_components, _, _, _, _ = read_def(args.final_def)
     die_width, die_height = final_die[2] - final_die[0], final_die[3] - final_die[1]
-    print("final layout: die %.2f x %.2f um, %.0f um2 (%.4f mm2), aspect %.3f, core aspect %.3f"
+    print("final layout: die %.2f x %.2f um, %.0f um2 (%.4f mm2), aspect %.4f, core aspect %.3f"
           % (die_width, die_height, die_width * die_height, die_width * die_height / 1e6, die_width / die_height,
              core_width / core_height))
-    if abs(die_width / die_height / ASPECT - 1) > ASPECT_TOLERANCE:
-        faults.append("die aspect %.3f is not %.1f:1" % (die_width / die_height, ASPECT))
+    if abs(die_width / die_height - ASPECT) > DIE_ASPECT_TOLERANCE:
+        faults.append("die aspect %.4f is not %.1f:1 within %.3f" % (die_width / die_height, ASPECT,
+                                                                   DIE_ASPECT_TOLERANCE))
     if abs(core_width / core_height / ASPECT - 1) > ASPECT_TOLERANCE:
         faults.append("core aspect %.3f is not %.1f:1" % (core_width / core_height, ASPECT))
     if any(abs(a - b) > 0.001 for a, b in zip(die, final_die)):
