@@ -16,9 +16,15 @@ export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 MEMORIES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 export ADDITIONAL_GDS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/gds/$(memory).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/$(memory)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/$(memory)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/$(memory)_typ_1p20V_25C.lib)
+# The memories' Liberty gives the read-data pins a capacitance limit of
+# 6.4e-14 in picofarads, which repair takes as no load at all and answers
+# with a buffer on every read-data net. The layout reads copies made by
+# Makefile.flow with the limit at 0.064 pF, the end of the pins' own delay
+# tables; sign-off reads the kit's files.
+MEMORY_VIEWS ?= $(PROJECT_DIR)/build/memory_views
+export ADDITIONAL_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/$(memory)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/$(memory)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/$(memory)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
 # FLOORPLAN
