@@ -12,3 +12,8 @@ source constraints/ports.sdc
 # its own paths would be timed as if it switched at speed, which it never
 # does; the reset paths that it selects stay timed from the reset ports.
 set_false_path -from [found_ports test_mode]
+
+# The layout aims every data net at 0.5 ns of slew at the slow corner, so
+# that the long wires out of the memory channels are buffered at placement,
+# before timing repair, and placed timing does not hang on the draw.
+set_max_transition 0.5 [current_design]

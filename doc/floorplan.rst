@@ -10,10 +10,14 @@ netlist and sets the core from them, so the outline follows the design.
 Outline
 -------
 
-The first synthesis gave 0.499 mm2 of standard cells at the floorplan (scan
-flip-flops and tie cells in place, before buffering and the clock tree) and
-0.575 mm2 of memories. At 53% that is a core of 2.026 mm2. The core height
-is rounded to whole rows of 3.78 um and the width to whole sites of 0.48 um.
+The synthesized netlist gives 0.505 mm2 of standard cells at the floorplan
+(scan flip-flops and tie cells in place, before buffering and the clock tree)
+and 0.575 mm2 of memories. At 53% that is a core of 2.037 mm2. The core
+height is rounded to whole rows of 3.78 um and the width to whole sites of
+0.48 um. The south and north margins are two rows, and the west and east
+margins are set so that the die, which is the block's outline in the LEF, is
+1.4 times as wide as it is tall. Both margins are whole sites and rows, so
+the core stays on the die's site and row grid.
 
 .. list-table::
    :header-rows: 1
@@ -21,11 +25,17 @@ is rounded to whole rows of 3.78 um and the width to whole sites of 0.48 um.
    * - Item
      - Value
    * - Core
-     - 1685.76 um x 1202.04 um, aspect 1.402
+     - 1689.60 um x 1205.82 um, aspect 1.401
    * - Die
-     - 1705.92 um x 1224.72 um (10.08 um and 11.34 um margins)
+     - 1709.76 um x 1220.94 um, aspect 1.4004, 2.0875 mm2
+   * - Margins
+     - 10.08 um west and east, 7.56 um south and north
    * - Utilization at the floorplan
      - 53.0%
+
+These figures are from the floorplan of the release layout. The outline
+check (``make outline-check``) holds the die's aspect to 1.400 within 0.002
+and fails on the earlier die of 1707.84 um x 1228.50 um (aspect 1.3902).
 
 Macro placement
 ---------------
@@ -56,19 +66,19 @@ to the west.
    * - ``u_eig_b0``
      - north-east stack, outer, on the north core edge
      - R0, pins south
-     - 885.12, 1092.42
+     - 888.96, 1092.42
    * - ``u_eig_b1``
      - north-east stack, inner
      - R0, pins south
-     - 885.12, 929.88
+     - 888.96, 929.88
    * - ``u_prod0``
      - south-west corner
      - MX, pins north
-     - 10.08, 11.34
+     - 10.08, 7.56
    * - ``u_wlim``
      - south-east corner
      - MX, pins north
-     - 911.04, 11.34
+     - 914.88, 7.56
    * - ``u_prod1``
      - west column, on the west core edge
      - R90, pins east
@@ -76,11 +86,11 @@ to the west.
    * - ``u_bsum``
      - east column, on the east core edge
      - R270, pins west
-     - 1631.04, 109.62
+     - 1634.88, 109.62
 
-The columns are centred between the top of the south row (75.70 um) and the
-bottom of the north stacks (929.88 um), which leaves 33.92 um below and
-35.78 um above each of them. The east memories are moved west onto the site
+The columns are centred, to the nearest row, between the top of the south
+row (71.92 um) and the bottom of the north stacks (929.88 um), which leaves
+37.70 um below and 35.78 um above each of them. The east memories are moved west onto the site
 grid, so they end 0.32 um and 0.44 um short of the core edge and their pins
 stand on the same tracks as those of the west memories.
 
@@ -320,12 +330,28 @@ Scan
 ----
 
 Every flip-flop is swapped for its scan twin right after the floorplan,
-before the grid. After the first global placement the flip-flops are parted
-into eight strips of equal count from west to east, and each strip is walked
-in narrow columns, up one and down the next, so that each chain starts and
-ends at the south edge. The registers of a channel fence are taken in one
-run where the walk first reaches the top. No chain ends on the first stage
-of a reset synchronizer.
+before the grid, with its scan input on its own output. The chains are
+stitched once global placement has ended, so the stitch never moves the
+functional placement. The 3,410 flip-flops on ``clk`` are parted into
+strips from west to east, and each strip is walked in narrow columns, up one
+and down the next, so that each chain starts and ends at the south edge near
+the scan pins. The registers of a channel fence are taken in one run where
+the walk first reaches the top.
+
+The 94 flip-flops on ``axi_clk`` run together at the end of one chain, the
+one whose strip holds their median (chain 3), so that only one place in the
+design passes from one clock to the other. A lockup latch
+(``scan_lockup_0``, sg13g2_dllrq_1) stands there. It is open while
+``clk`` is low at the launching flip-flop, so the bit crosses half a cycle
+after it was launched and holds through the skew between the two trees.
+Every chain holds 438 flip-flops. No chain ends on the first stage of a
+reset synchronizer.
+
+The scan ports were buffered with the others before the chains existed.
+Each scan input keeps its buffer, and each scan output's buffer is moved
+from the RTL's tie cell to the chain's last flip-flop. From the start of
+placement repair on, the net between every port and its buffer is held
+whole, so that no load moves onto a port.
 
 Changes from the plan
 ---------------------

@@ -52,8 +52,9 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_nets.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/fence_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 

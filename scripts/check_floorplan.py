@@ -241,7 +241,7 @@ def main():
             master = masters.get(inst, "")
             if pin == wanted:
                 reached.append(inst)
-            elif re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            elif re.match(r"sg13g2_(buf|inv|dlygate|dllrq)", master):
                 output = [p for p, d in directions[master].items() if d == "OUTPUT"][0]
                 reached.extend(through_buffers(net_of.get((inst, output)), wanted))
         return reached
@@ -311,7 +311,7 @@ def main():
     # SCAN CHAINS
     # Every flip-flop is a scan flip-flop, and eight chains run from
     # scan_in[i] to scan_out[i], through buffers and inverters where repair
-    # put them.
+    # put them and lockup latches where the clock changes.
     check.expect(not [n for n, m in masters.items() if m in SCAN_TWIN], "some flip-flops are not scan flip-flops")
     flops = {n for n, m in masters.items() if m.startswith("sg13g2_sdf")}
     def follow(net):
@@ -321,7 +321,7 @@ def main():
             master = masters.get(inst, "")
             if (inst == "PIN" and pin.startswith("scan_out")) or pin == "SCD":
                 reached.append((inst, pin))
-            elif re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            elif re.match(r"sg13g2_(buf|inv|dlygate|dllrq)", master):
                 output = [p for p, d in directions[master].items() if d == "OUTPUT"][0]
                 reached.extend(follow(net_of.get((inst, output))))
         return reached

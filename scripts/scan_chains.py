@@ -9,6 +9,7 @@ from check_floorplan import read_lef
 CHAINS = 8
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)_?\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
+LOCKUP = re.compile(r"sg13g2_dllrq_\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\w+$")
 AXI_CLOCK_GATE = re.compile(r"\\?u_axi_clock\.")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -203,8 +204,8 @@ def main():
         return name, inversions % 2 == 1
 
     # CHAINS
-    # Each chain is walked back from scan_out[i] through SCD pins, buffers
-    # and inverters to scan_in[i].
+    # Each chain is walked back from scan_out[i] through SCD pins, buffers,
+    # inverters and lockup latches to scan_in[i].
     flops = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins and "Q" in pins}
     on_chain = set()
     lengths, inverted = [], []
@@ -214,6 +215,7 @@ def main():
         if net not in netlist.outputs:
             sys.exit("scan chains: the netlist has no port %s" % net)
         members, inversions = [], 0
+        lockup_before = {}
         while True:
             inst, pin = source_of(net)
             if inst == "PORT":
@@ -235,6 +237,12 @@ def main():
             elif INVERTER.match(cell):
                 inversions += 1
                 net = pins.get("A")
+            elif LOCKUP.match(cell) and pin == "Q":
+                if not members or members[-1] in lockup_before:
+                    sys.exit("scan chains: chain %d has the lockup latch %s where no flip-flop follows it alone"
+                             % (index, inst))
+                lockup_before[members[-1]] = inst
+                net = pins.get("D")
             else:
                 sys.exit("scan chains: chain %d passes through %s %s" % (index, cell, inst))
             if net is None:
@@ -252,9 +260,26 @@ def main():
         for position, (flop, (name, falling)) in enumerate(zip(members, domains)):
             if falling:
                 print("  falling edge: position %d %s" % (position, flop))
+            lockup = lockup_before.get(flop)
             if position and name != domains[position - 1][0]:
-                print("  %s to %s: position %d %s -> %d %s" % (
-                    domains[position - 1][0], name, position - 1, members[position - 1], position, flop))
+                print("  %s to %s: position %d %s -> %d %s, lockup %s" % (
+                    domains[position - 1][0], name, position - 1, members[position - 1], position, flop,
+                    lockup or "none"))
+                if lockup is None:
+                    print("  FAIL no lockup latch where chain %d changes clock at position %d" % (index, position))
+                    faults += 1
+            if lockup is not None:
+                # The latch must be open while its launching flip-flop's clock is low.
+                latch_pins = netlist.instances[lockup][1]
+                latch_inversions, latch_gates = clock_of(latch_pins["GATE_N"])
+                latch_clock = "axi_clk" if any(AXI_CLOCK_GATE.match(gate) for gate in latch_gates) else "clk"
+                if position == 0 or (latch_clock, latch_inversions % 2 == 1) != domains[position - 1]:
+                    print("  FAIL lockup latch %s in chain %d is not clocked as the flip-flop ahead of it"
+                          % (lockup, index))
+                    faults += 1
+        lockups = len(lockup_before)
+        if lockups:
+            print("  %d lockup latches" % lockups)
         if not members:
             faults += 1
 
@@ -296,7 +321,8 @@ def main():
     for flop in sorted(off_chain)[:10]:
         print("  on no chain: %s" % flop)
     if off_chain or faults:
-        sys.exit("scan chains: %d flip-flops on no chain, %d empty chains" % (len(off_chain), faults))
+        sys.exit("scan chains: %d flip-flops on no chain, %d empty chains or faults at clock changes"
+                 % (len(off_chain), faults))
 
     with open(args.plusargs, "w") as out:
         for index, length in enumerate(lengths):

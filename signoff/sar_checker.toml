@@ -48,6 +48,11 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "responses are OKAY (00) or SLVERR (10), so bit 0 is always 0"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to axi_clk registers; transparent only while the launching clock is low"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "addresses are byte addresses of 32-bit registers and words, and bits 1:0 are ignored"
