@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import csv
+import os
 import re
 import sys
 from collections import defaultdict
@@ -8,24 +10,102 @@ from check_floorplan import read_def, read_lef
 
 LIMIT = 32
 # Clock, scan enable and reset pins are not counted as loads, nor the scan
-# data pin: the chains are stitched in layout and add one load to nearly
-# every register.
+# data pin or a lockup latch's data pin: the chains are stitched in layout
+# and add one load to nearly every register.
 EXEMPT_PINS = {"CLK", "A_CLK", "A_BIST_CLK", "SCE", "SCD", "RESET_B", "SET_B"}
+LOCKUP = re.compile(r"sg13g2_dllrq")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 REGISTER = re.compile(r"sg13g2_s?df")
 # A copy is named *_copy*, or is a register that layout repair split off
 # another one (its name with a number appended).
 COPY_NAME = re.compile(r"_copy")
 SPLIT_NAME = re.compile(r"^(.*\$_\w+?)_(\d+)$")
+REASONS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "copy_reasons.csv")
+REASON_COLUMNS = ["group", "cause", "reason", "source"]
+CAUSES = ("placed timing", "load count", "timing")
+RECORD_COLUMNS = ["group", "original", "copy", "loads_before", "loads_after", "distance_um", "cause", "reason",
+                  "source"]
+
+
+def read_pin_centres(paths):
+    """Centre of each block pin's first shape, in the macro's own frame."""
+    centres = {}
+    macro = pin = None
+    block = False
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin, block = words[1], None, False
+                elif words[0] == "CLASS" and macro and pin is None:
+                    block = words[1] == "BLOCK"
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "RECT" and block and pin and (macro, pin) not in centres:
+                    x1, y1, x2, y2 = (float(v) for v in words[1:5])
+                    centres[(macro, pin)] = ((x1 + x2) / 2, (y1 + y2) / 2)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return centres
+
+
+def oriented(x, y, width, height, orient):
+    """A point of a cell's own frame in the placed frame, from the placed lower-left corner."""
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (height - y, width - x), "FE": (y, x)}[orient]
+
+
+def base_name(register):
+    return register.split("$")[0].replace("\\", "")
+
+
+def copy_set(register):
+    """The RTL name of a register's copies, without indices or copy number."""
+    return re.sub(r"_copy\d*", "_copy", re.sub(r"\[[^\]]*\]", "", base_name(register)))
+
+
+def original_name(register):
+    """The register that the copy stands in for: its name without the copy number or copy index."""
+    name = base_name(register)
+    if re.search(r"_copy\d+", name):
+        return re.sub(r"_copy\d+", "", name, count=1)
+    return re.sub(r"_copy(\[[^\]]*\])?", "", name, count=1)
+
+
+def read_reasons(path):
+    if not os.path.isfile(path):
+        sys.exit("fanout: no reason table %s" % path)
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != REASON_COLUMNS:
+        sys.exit("fanout: %s does not start with %s" % (path, ",".join(REASON_COLUMNS)))
+    reasons = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(REASON_COLUMNS) or not all(row):
+            sys.exit("fanout: %s:%d: line not understood" % (path, number))
+        entry = dict(zip(REASON_COLUMNS, row))
+        if entry["cause"] not in CAUSES:
+            sys.exit("fanout: %s:%d: cause is not one of %s" % (path, number, ", ".join(CAUSES)))
+        if entry["group"] in reasons:
+            sys.exit("fanout: %s:%d: %s is listed twice" % (path, number, entry["group"]))
+        reasons[entry["group"]] = entry
+    return reasons
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed_def", help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reasons", default=REASONS, help="why each set of copies was made")
+    parser.add_argument("--record", help="CSV of every copy group, written whatever the verdict")
     args = parser.parse_args()
 
     sizes, directions = read_lef(args.lef)
+    pin_centres = read_pin_centres(args.lef)
+    reasons = read_reasons(args.reasons)
     _, _, components, pins, nets, _, _ = read_def(args.placed_def)
     masters = {name: component[0] for name, component in components.items()}
     unknown = sorted({m for m in masters.values() if m not in directions})
@@ -50,14 +130,15 @@ def main():
         return [pin for pin, kind in directions[masters[inst]].items() if kind == "OUTPUT"]
 
     def sinks(net):
-        """Loads of a net, counted through buffers and inverters."""
-        count = 0
+        """Load pins of a net, followed through buffers and inverters."""
+        found = []
         for inst, pin in loads.get(net, []):
             if inst != "PIN" and PASS_THROUGH.match(masters[inst]):
-                count += sum(sinks(net_of.get((inst, out))) for out in output_of(inst))
-            elif pin not in EXEMPT_PINS:
-                count += 1
-        return count
+                for out in output_of(inst):
+                    found.extend(sinks(net_of.get((inst, out))))
+            elif pin not in EXEMPT_PINS and not (inst != "PIN" and LOCKUP.match(masters[inst]) and pin == "D"):
+                found.append((inst, pin))
+        return found
 
     def source(net):
         """The net that a buffer or inverter chain starts from."""
@@ -79,11 +160,26 @@ def main():
                 return ("enabled", held[0], source(net_of.get((gate, "S"))))
         return ("plain", data)
 
+    def location(inst, pin):
+        """Where a load or a copy sits: the cell's centre, a macro's pin or a port."""
+        if inst == "PIN":
+            if pins[pin][1] is None:
+                sys.exit("fanout: port %s is not placed" % pin)
+            return pins[pin][1]
+        master, x, y, orient = components[inst]
+        if x is None:
+            sys.exit("fanout: %s is not placed" % inst)
+        width, height = sizes[master]
+        local = pin_centres.get((master, pin), (width / 2, height / 2))
+        dx, dy = oriented(local[0], local[1], width, height, orient)
+        return x + dx, y + dy
+
     registers = sorted(name for name, master in masters.items() if REGISTER.match(master))
-    fanout = {}
+    load_pins, fanout = {}, {}
     for register in registers:
-        fanout[register] = sum(sinks(net_of.get((register, pin))) for pin in output_of(register)
-                               if (register, pin) in net_of)
+        load_pins[register] = [load for pin in output_of(register) if (register, pin) in net_of
+                               for load in sinks(net_of[(register, pin)])]
+        fanout[register] = len(load_pins[register])
 
     # REGISTER COPIES
     # Copies that load the same data are copies of one register bit. Copies
@@ -106,21 +202,101 @@ def main():
         register = members[0]
         base = re.sub(r"_copy(\d+|\\\[\d+\\\])", "", register.split("$")[0])
         groups["name " + base].append(register)
-    print("Register copies: %d groups" % len(groups))
-    print("%-60s %7s %7s" % ("register", "after", "before"))
-    for members in sorted(groups.values(), key=lambda m: sorted(m)[0]):
-        members = sorted(set(members))
+    groups = sorted((sorted(set(m)) for m in groups.values()), key=lambda m: m[0])
+
+    # Where a copy index was flattened together with the bit index (a packed
+    # [copy][bit] array), several groups take one name. Copy 0 holds the
+    # bits in order, so the lowest index of a group is its bit.
+    originals = [", ".join(sorted({original_name(m) for m in members})) for members in groups]
+    for index, members in enumerate(groups):
+        if originals.count(originals[index]) > 1:
+            numbers = [re.search(r"_copy\[(\d+)\]", base_name(m)) for m in members]
+            if all(numbers):
+                originals[index] += "[%d]" % min(int(n.group(1)) for n in numbers)
+
+    # DISTANCE TO THE LOADS
+    # Manhattan distance from the copy's centre to the centroid of the load
+    # pins that it drives through buffers: cell centres, macro pins, ports.
+    distance = {}
+    for members in groups:
+        for register in members:
+            points = [location(inst, pin) for inst, pin in load_pins[register]]
+            if not points:
+                distance[register] = None
+                continue
+            here = location(register, None)
+            centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            distance[register] = abs(here[0] - centre[0]) + abs(here[1] - centre[1])
+
+    # REASONS
+    faults = []
+    named = set()
+    rows = []
+    for number, (members, original) in enumerate(zip(groups, originals)):
         before = sum(fanout[m] for m in members)
-        for index, member in enumerate(members):
-            print("%-60s %7d %7s" % (member.replace("\\", ""), fanout[member], before if index == 0 else ""))
+        entries = []
+        for name in sorted({copy_set(m) for m in members}):
+            if name not in reasons:
+                faults.append("copy group %s has no row in %s" % (name, args.reasons))
+                continue
+            named.add(name)
+            entries.append(reasons[name])
+        if any(entry["cause"] == "load count" for entry in entries) and before <= LIMIT:
+            faults.append("%s is listed as a load count, but its group has %d loads" % (original, before))
+        for member in members:
+            rows.append({
+                "number": number,
+                "group": " ".join(sorted({copy_set(m) for m in members})),
+                "original": original,
+                "copy": base_name(member),
+                "loads_before": before,
+                "loads_after": fanout[member],
+                "distance_um": "" if distance[member] is None else "%.1f" % distance[member],
+                "cause": "; ".join(sorted({e["cause"] for e in entries})),
+                "reason": " / ".join(dict.fromkeys(e["reason"] for e in entries)),
+                "source": " / ".join(dict.fromkeys(e["source"] for e in entries)),
+            })
+    for name in sorted(set(reasons) - named):
+        faults.append("%s names %s, which is no copy group of the layout" % (args.reasons, name))
+
+    print("Register copies: %d groups" % len(groups))
+    print("%-60s %7s %7s %11s" % ("register", "after", "before", "distance_um"))
+    first = None
+    for row in rows:
+        before = row["loads_before"] if row["number"] != first else ""
+        first = row["number"]
+        print("%-60s %7d %7s %11s" % (row["copy"], row["loads_after"], before, row["distance_um"] or "-"))
+
+    print("Copy sets: %d" % len({row["group"] for row in rows}))
+    print("%6s %6s %9s %9s %12s  %-12s %s" % ("groups", "copies", "before", "after_max", "distance_max", "cause",
+                                               "set"))
+    for name in sorted({row["group"] for row in rows}):
+        chosen = [row for row in rows if row["group"] == name]
+        befores = sorted({row["loads_before"] for row in chosen})
+        spread = "%d" % befores[0] if len(befores) == 1 else "%d-%d" % (befores[0], befores[-1])
+        distances = [float(row["distance_um"]) for row in chosen if row["distance_um"]]
+        print("%6d %6d %9s %9d %12s  %-12s %s" % (len({row["number"] for row in chosen}), len(chosen), spread,
+              max(row["loads_after"] for row in chosen), "%.1f" % max(distances) if distances else "-",
+              chosen[0]["cause"], name))
+
+    if args.record:
+        os.makedirs(os.path.dirname(os.path.abspath(args.record)), exist_ok=True)
+        with open(args.record, "w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=RECORD_COLUMNS, extrasaction="ignore")
+            writer.writeheader()
+            writer.writerows(rows)
+        print("copy record: %s" % args.record)
 
     # LIMIT
     over = sorted((r for r in registers if fanout[r] > LIMIT), key=lambda r: -fanout[r])
     print("Registers over %d loads: %d of %d" % (LIMIT, len(over), len(registers)))
     for register in over:
         print("OVER %-60s %5d" % (register.replace("\\", ""), fanout[register]))
-    print("register fanout check: %s" % ("FAIL" if over else "PASS"))
-    return 1 if over else 0
+    for fault in faults:
+        print("FAIL " + fault)
+    failed = bool(over or faults)
+    print("register fanout check: %s" % ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

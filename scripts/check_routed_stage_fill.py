@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import sys
@@ -14,11 +15,13 @@ STAGE = re.compile(r"(?:^|[./])([abc]_s[0-9]+)_")
 JUDGED = ("a_s1", "a_s2", "b_s1", "b_s2", "b_s3", "b_s4", "b_s5")
 NOTED = ("c_s1", "c_s2")
 TEST_PINS = {"SCD", "SCE", "RESET_B", "SET_B"}
+RECORD_COLUMNS = ["stage", "endpoints", "start", "end", "path_ns", "fill_percent", "slack_ns", "verdict"]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="routed timing tables of the functional mode at the slow corner")
+    parser.add_argument("--record", help="CSV of the stage table, written whatever the verdict")
     args = parser.parse_args()
 
     print("parasitics from %s" % session(args.folder, CHECK)["parasitics"])
@@ -38,15 +41,17 @@ def main():
         group["count"] += 1
         group["slack"] = min(group["slack"], float(end["slack_ns"]))
         if delay > group["delay"]:
-            group.update(delay=delay, path="%s -> %s" % (end["startpoint"], end["endpoint"]))
+            group.update(delay=delay, start=end["startpoint"], end=end["endpoint"])
 
-    faults = []
+    faults, rows = [], []
     print("%-6s %9s %8s %6s %9s  %-16s %s" % ("stage", "endpoints", "path_ns", "fill", "slack_ns", "verdict", "path"))
     for stage in JUDGED + NOTED:
         if stage not in groups:
             if stage in JUDGED:
                 faults.append("%s has no endpoint in the report" % stage)
             print("%-6s missing" % stage)
+            rows.append(dict(stage=stage, endpoints=0, start="", end="", path_ns="", fill_percent="", slack_ns="",
+                             verdict="missing"))
             continue
         group = groups[stage]
         fill = group["delay"] / PERIOD_NS
@@ -59,11 +64,22 @@ def main():
             verdict = "note, " + verdict
         elif verdict != "ok":
             faults.append("%s %s" % (stage, verdict))
-        print("%-6s %9d %8.3f %5.1f%% %9.3f  %-16s %s" % (stage, group["count"], group["delay"], 100 * fill,
-              group["slack"], verdict, group["path"]))
+        print("%-6s %9d %8.3f %5.1f%% %9.3f  %-16s %s -> %s" % (stage, group["count"], group["delay"], 100 * fill,
+              group["slack"], verdict, group["start"], group["end"]))
+        rows.append(dict(stage=stage, endpoints=group["count"], start=group["start"], end=group["end"],
+                         path_ns="%.3f" % group["delay"], fill_percent="%.1f" % (100 * fill),
+                         slack_ns="%.3f" % group["slack"], verdict=verdict))
     others = sorted(set(groups) - set(JUDGED + NOTED))
     if others:
         faults.append("unknown stage groups %s" % " ".join(others))
+
+    if args.record:
+        os.makedirs(os.path.dirname(os.path.abspath(args.record)), exist_ok=True)
+        with open(args.record, "w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=RECORD_COLUMNS)
+            writer.writeheader()
+            writer.writerows(rows)
+        print("stage record: %s" % args.record)
 
     for fault in faults:
         print("FAIL " + fault)

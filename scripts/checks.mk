@@ -55,7 +55,7 @@ clock-slew-check: $(call timing_tables,$(CHECK_MODES),$(CHECK_CORNERS))
 	python3 scripts/check_clock_slew.py $(OWN_CHECKS)/timing --modes $(CHECK_MODES) --corners $(CHECK_CORNERS)
 
 routed-stage-fill: $(call timing_tables,func,slow)
-	python3 scripts/check_routed_stage_fill.py $(OWN_CHECKS)/timing/func_slow
+	python3 scripts/check_routed_stage_fill.py $(OWN_CHECKS)/timing/func_slow --record $(OWN_CHECKS)/routed_stage_fill.csv
 
 # OUTLINE
 outline-check:
