@@ -14,3 +14,9 @@ signoff-4c1d65a,2026-12-25,4c1d65a,GDS and sign-off,0.1118,0,0.0318,,0,537594,36
 place-ed9bba1,2026-12-25,ed9bba1,placement,-1.194,,,,,,,chains restitched so that none changes clock; b_s1 from u_eig_b0 unbuffered at placement; sign-off of this layout stopped when the next change superseded it
 place-e89b580,2026-12-25,e89b580,placement,0.459,0,,,,,,layout constraints bound data slew at 0.5 ns; every stage 81 to 91% full
 signoff-e89b580,2026-12-25,e89b580,GDS and sign-off,,,,,,,,FAIL electrical port_buffers: dm_valid meets the input-capture clock gate with no buffer; all else passed; flow returned to 4c1d65a's in fef1fb2
+outline-4c1d65a,2026-12-25,4c1d65a with the flow of fef1fb2,GDS,,,,,,,,outline check with the die aspect held to 1.400 within 0.002: FAIL at 1.3902 (runs/closure_88ae333.rst)
+scan-4c1d65a,2026-12-25,4c1d65a with the flow of fef1fb2,GDS,,,,,,,,scan check with lockup rule: FAIL with 64 clock changes without a lockup latch
+place-88ae333,2026-12-25,88ae333,placement,0.308,0,,,,,,stitch after global placement; 0.5 ns slew bound; read data unbuffered; a_s1 +0.308 b_s1 +0.497
+place-88ae333-reversed,2026-12-25,88ae333 with each chain's columns walked the other way,placement,0.322,0,,,,,,functional placement identical after global placement; every stage within 0.078 ns of place-88ae333
+route-88ae333,2026-12-25,88ae333,GDS,0.618,0,0.065,81 tracks on 76 edges,0,,,router's own final report (nominal parasitics); 512 read-data nets with no buffer
+signoff-88ae333,2026-12-25,88ae333,GDS and sign-off,0.5245,0,0.0570,,0,561970,38625,all checks passed but record (figures moved; run without --record)
