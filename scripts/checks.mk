@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff/sar_checker
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check
+  topmetal2-check worst-paths
 
 # Run with -k, so that every check reports, and with at most -j4, since each
 # timing session takes two threads.
@@ -56,6 +56,12 @@ clock-slew-check: $(call timing_tables,$(CHECK_MODES),$(CHECK_CORNERS))
 
 routed-stage-fill: $(call timing_tables,func,slow)
 	python3 scripts/check_routed_stage_fill.py $(OWN_CHECKS)/timing/func_slow --record $(OWN_CHECKS)/routed_stage_fill.csv
+
+# WORST PATHS
+# The five worst setup paths of each mode at the slow corner and hold paths
+# at the fast corner, for the sign-off record.
+worst-paths: $(call timing_tables,$(CHECK_MODES),slow fast)
+	python3 scripts/worst_paths.py $(OWN_CHECKS)/timing --modes $(CHECK_MODES) | tee $(OWN_CHECKS)/worst_paths.txt
 
 # OUTLINE
 outline-check:

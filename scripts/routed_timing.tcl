@@ -150,6 +150,19 @@ foreach net [sta::find_all_clk_nets] {
 close $file
 if {!$tree_pins} { error "clock tree: no clock net found" }
 
+# WORST PATHS
+# The worst setup and hold paths, one to an endpoint, for the record.
+set file [open $out/worst.tsv w]
+emit $file check startpoint endpoint slack_ns
+foreach {check delay} {setup max hold min} {
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {![$end is_check]} continue
+    emit $file $check [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+      [ns [$end slack]]
+  }
+}
+close $file
+
 # ENDPOINTS
 # The worst setup path to each endpoint, with the late clock arrival at its
 # launching register so that the path's own delay can be taken out.
