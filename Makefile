@@ -35,13 +35,16 @@ fault-bench:
 # The level is rebuilt to GDS, then judged by the sign-off command and by
 # the project's own checks of what the command does not measure. A failure
 # of either fails the target, after both have run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_VARS = -D synth_dir=$(SYNTH_DIR) -D flow_work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK))
+SIGNOFF_ARGS ?=
 
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k fanout stage-fill || status=1; \
 	$(MAKE) -k -j4 own-checks SIGNOFF_OUT=build/signoff/sar_checker || status=1; \
+	$(MAKE) -j4 worst-paths SIGNOFF_OUT=build/signoff/sar_checker || status=1; \
 	exit $$status
 
 # The reference model checks its own ranges, and the committed cases must be
