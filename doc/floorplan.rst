@@ -279,9 +279,14 @@ Power grid
 ----------
 
 Metal1 rails run under the rows. TopMetal1 straps 4 um wide, in pairs on a
-75.6 um pitch, run north to south over the whole die, and their ends on the
-die edge are the block's supply pins. Via stacks join the rails to the
-straps. ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
+37.8 um pitch (ten rows), run north to south over the whole die, and the
+straps are the block's supply pins. Via stacks join the rails to the
+straps. The pitch was 75.6 um until the supply feed analysis
+(``runs/ir_feed.rst``): fed only where the top level's TopMetal2 lines
+cross the straps, the layout flow's static analysis at its default activity
+read 4.7% on ``VSS``, almost all of it in the Metal1 rails between via
+stacks. Halving the pitch brought that under 1.2%, for twice the via stacks
+through Metal2 to Metal5. ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
 Signals route on Metal2 to Metal5, and no TopMetal2 is drawn.
 
 A memory's supply pins are Metal4 bars across its pin edge, ``VDD!`` in the
@@ -295,9 +300,8 @@ band next to the pins, ``VDDARRAY!`` in the far band and ``VSS!`` over both.
   instead. Where the regular straps leave a pin without one, the grid script
   adds a strap over it, clear of the others by the regular 4 um, and a macro
   grid for these two instances drops via stacks from TopMetal1 to Metal4.
-  This run added ``VDD`` over ``VDDARRAY!`` (x 17.53 um) and ``VDD!``
-  (x 53.03 um) of ``u_prod1``, and ``VDD`` over ``VDD!`` (x 1648.45 um) and
-  ``VSS`` (x 1661.22 um) of ``u_bsum``.
+  On the release layout the regular straps cross every column pin but one,
+  and the script added one ``VDD`` strap over ``u_prod1`` (x 19.53 um).
 
 The supply check after the grid stops the flow unless every supply pin is on
 its net, both nets are whole, and every Metal4 bar of every memory supply pin

@@ -11,11 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails under the rows, vertical TopMetal1 straps across the whole
-# die, and via stacks between them. The strap ends on the die edge are the
-# block's supply pins.
+# die, and via stacks between them. The straps are the block's supply pins.
+# Most of the static drop lies in the Metal1 rails between via stacks, so
+# the pitch is ten rows: at twenty, the default activity read 4.7% on VSS
+# with the top level's feed alone.
 set strap_width 4.0
 set strap_spacing 4.0
-set strap_pitch 75.6
+set strap_pitch 37.8
 set strap_offset 20.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
