@@ -1,2 +1,15 @@
+# SLEW AFTER HOLD REPAIR
+# Hold repair is the stage's last change, and the routes of its buffers are
+# not checked for slew again. One such buffer (sg13g2_buf_1) was routed
+# around the north-east stack to a memory input and reached 1.9 ns of slew,
+# so the design rules are repaired once more on the global routes.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 set ::stage_name 5_1_grt
 source [file join [file dirname [file normalize [info script]]] stage_report.tcl]
