@@ -1,0 +1,213 @@
+Supply feed from the top level (ir-feed-4c1d65a)
+================================================
+
+The sign-off's static drop of 0.04% assumes that the top level feeds the
+block over its TopMetal1 straps. The layout flow's own analysis read more,
+so we looked at what that analysis assumed, stated the feed that the top
+level must provide, and solved the block's grid with sources only where that
+feed lands.
+
+The run is ir-feed-4c1d65a, on the layout built from the flow of commit
+fef1fb2 and the RTL of 4c1d65a in ``build/flow_base`` and copied to
+``build/ir_feed/flow``. It is repeated with ``make ir-feed`` (from
+``scripts/ir_feed.mk``, with ``FLOW_WORK`` pointing at that copy), which runs
+``flow/ir_feed.tcl`` in OpenROAD on the final DEF and SPEF at the typical
+corner (1.2 V, 25 C).
+
+What the flow's analysis used
+-----------------------------
+
+The flow's final report stage calls ``analyze_power_grid`` for ``VDD`` and
+``VSS`` with no source file. OpenROAD then takes its voltage sources from the
+block pins of the net, and only falls back to a generated pattern when there
+are none. Here the pins are not just the strap ends. The grid script makes
+every TopMetal1 strap a pin over its whole length (78 pin shapes on ``VDD``,
+71 on ``VSS``), so the flow fed every node of every strap. The log shows no
+generated pattern (no PSM-0071, PSM-0072 or PSM-0073 message). The sign-off
+assumes the same feed.
+
+The power came from the default activity (0.1 transitions a clock period on
+the inputs, propagated through the logic, clocks at their periods), with no
+activity file, at the slow-corner libraries and a 1.2 V supply. Layer
+resistances were the platform's ``setRC.tcl`` values, which the layout
+database carries. Their Metal1 figure comes to about 1.4 ohm a square, ten
+times the technology LEF's 0.135. From ``6_report.log`` of this layout:
+
+.. code-block:: none
+
+   Net              : VSS
+   Corner           : slow
+   Total power      : 1.28e-01 W
+   Worstcase IR drop: 2.86e-02 V
+   Percentage drop  : 2.38 %
+
+``VDD`` read 1.95% at the same power. The README quotes 142 mW, 4.7% and
+5.4%, which this layout does not reproduce.
+
+So the gap to the sign-off's 0.04% does not come from the feed. It comes
+from the activity (the default activity gives six to eight times the
+workload's power) and from the resistances (the sign-off takes the kit's).
+With the workload's activity and the kit's resistances, the stated feed
+below reads 0.04%, as the sign-off does.
+
+Stated feed
+-----------
+
+The block draws nothing on TopMetal2, so the top level feeds it there. The
+analysis puts a voltage source at every crossing of a feed line with a
+TopMetal1 strap of its own net, and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Layer and direction
+     - TopMetal2, horizontal, across the whole block width
+   * - Line width
+     - 10 um
+   * - Pitch
+     - 100 um for each net, at most
+   * - Position
+     - ``VDD`` at y = 20 + 100 k um from the block's south edge, ``VSS``
+       halfway between (y = 70 + 100 k um)
+   * - Spacing
+     - 40 um between neighbouring lines, over the 5 um of TM2.bR
+   * - Landing
+     - TopVia2 array on every crossed strap of the same net, 2 by 5 cuts
+       (0.9 um cuts, 1.06 um spacing, 0.5 um enclosure) in the 4 by 10 um
+       crossing
+   * - Straps joined
+     - all 26 ``VDD`` straps (23 on the 75.6 um pitch, and the column
+       memory straps at x 17.53, 53.03 and 1650.37 um) and all 23 ``VSS``
+       straps (22 on the pitch, and x 1663.14 um)
+   * - Landings in the run
+     - 338 on ``VDD`` (13 lines), 276 on ``VSS`` (12 lines)
+
+Two short ``VSS`` pieces of TopMetal1 at the die edges (y 925.47 to
+941.44 um) are not crossed. The analysis finds them joined to the grid
+below. The offset is free: at 60 um in place of 20 um the drop moves by
+0.2 mV.
+
+Results
+-------
+
+Both powers, with the flow's layer resistances and with the kit's. The
+workload's activity is the one that the sign-off's power check simulates on
+this netlist, and it annotates all 126,712 pins and inputs. Its total of
+22.558 mW agrees with that check's 22.538 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power (mW)
+     - ``VDD`` worst
+     - ``VSS`` worst
+     - Where
+   * - workload, flow resistances
+     - 22.56
+     - 2.15 mV (0.18%)
+     - 2.81 mV (0.23%)
+     - (889, 1073) and (889, 1070)
+   * - workload, kit resistances
+     - 22.56
+     - 0.53 mV (0.04%)
+     - 0.44 mV (0.04%)
+     - the same
+   * - default activity, flow resistances
+     - 173.5
+     - 19.20 mV (1.60%)
+     - 56.02 mV (4.67%)
+     - (369, 204) and (369, 201)
+   * - default activity, kit resistances
+     - 173.5
+     - 7.54 mV (0.63%)
+     - 10.68 mV (0.89%)
+     - (505, 152) and (370, 200)
+
+Locations are in um from the block's origin. The workload's worst pins are
+fill cells at the open west end of the rails in the channel between
+``u_eig_b1`` and ``u_eig_b0``. The rails start at x 887.04 um and meet their
+first strap 46 um (``VDD``) and 54 um (``VSS``) further east. The default
+activity's worst pins lie in the rows about 200 um above the south edge
+between the straps at x 330 and 416 um. There a dozen small gates (xor2,
+xnor2, a21oi) take 44 to 80 uW each under the propagated default activity.
+
+From the run's log:
+
+.. code-block:: none
+
+   [INFO PSM-0015] Reading location of sources from: build/ir_feed/workload/VSS.vsrc.
+   Net              : VSS
+   Total power      : 2.26e-02 W
+   Worstcase IR drop: 2.81e-03 V
+   Percentage drop  : 0.23 %
+   workload          22.558 mW  VSS   2.81 mV  0.234 % at 889.0 1069.7, FILLER_229_1827/VSS
+   vectorless       173.508 mW  VSS  56.02 mV  4.668 % at 368.7 200.6, _51488_/VSS
+   ir feed: PASS
+
+The default activity with the flow's resistances reads 4.67% on ``VSS``,
+over the 3% limit. A closer feed does not help, since the drop lies below
+TopMetal1, in the Metal1 rails between via stacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed (default activity, flow resistances)
+     - ``VDD``
+     - ``VSS``
+   * - 200 um pitch
+     - 1.603%
+     - 4.727%
+   * - 100 um pitch (stated)
+     - 1.600%
+     - 4.668%
+   * - 50 um pitch
+     - 1.592%
+     - 4.647%
+   * - every strap node (the block pins)
+     - 1.584%
+     - 4.643%
+
+The grid change that does help is a closer strap pitch. We added a
+TopMetal1 strap of each net halfway between its straps (43 straps, 37.8 um
+between straps of one net) with the regular via stack on every rail that it
+crosses, to the analysis's copy of the database only, without routing
+again. The default activity then read 0.61% on ``VDD`` and 1.12% on ``VSS``
+with the flow's resistances. In the grid script that is ``strap_pitch``
+37.8 in place of 75.6. It doubles the via stacks through Metal2 to Metal5
+(about 2,500 more on each net), which take tracks from the signal layers,
+so it needs a routed and timed run of its own. The
+workload, which is what the sign-off judges, is 0.23% at worst without it.
+
+The block's share
+-----------------
+
+We give the block 1.0% of the 3% on each rail (12 mV) and the top level
+2.0% (24 mV), from its supply to the TopMetal2 landings at the block's
+current. The block reads 0.23% at worst on the workload with the flow's
+resistances and 0.89% with the default activity and the kit's. The block
+draws 18.8 mA on each rail on the workload (22.56 mW at 1.2 V) and 145 mA
+under the default activity, which bounds it. ``make ir-feed`` fails when the
+workload's drop is over the block's share, or when a report is missing or
+cannot be read.
+
+Other runs and what was not modelled
+------------------------------------
+
+- The same script in the layout tool, on ``6_final.odb``, gave 148.9 mW
+  with the default activity (2.46% and 2.83%) and 19.17 mW on the workload
+  (0.26% and 0.27%). Its power on the same activity is 15% under the
+  sign-off's, because it gives the scan flip-flops about 60% of their
+  internal power (5.3 mW against 8.8 mW in all), so the figures above come
+  from OpenROAD.
+- The pitch, offset and strap tests were one-off runs of the script with
+  other settings, and the whole-strap and closer-strap cases a changed copy
+  of it. None of them is in the make target.
+- Not modelled: the package, the bumps or pads, the top level's own grid
+  and drop, and the TopVia2 arrays (about 0.22 ohm each at the LEF's 2.2 ohm
+  a cut, 0.1 mV at the default activity's 0.43 mA a landing). Dynamic drop
+  and current density were not analysed.
+- The sign-off command's ``ir`` check was not run. It still judges the
+  block, with the feed over the whole straps.
