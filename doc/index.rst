@@ -13,3 +13,4 @@ SG13G2, closed at 137.5 MHz at the slow corner.
    design_review
    floorplan
    verification
+   integration

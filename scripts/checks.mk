@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff/sar_checker
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check worst-paths
+  topmetal2-check worst-paths views-check
 
 # Run with -k, so that every check reports, and with at most -j4, since each
 # timing session takes two threads.
@@ -56,6 +56,20 @@ clock-slew-check: $(call timing_tables,$(CHECK_MODES),$(CHECK_CORNERS))
 
 routed-stage-fill: $(call timing_tables,func,slow)
 	python3 scripts/check_routed_stage_fill.py $(OWN_CHECKS)/timing/func_slow --record $(OWN_CHECKS)/routed_stage_fill.csv
+
+# HAND-OFF VIEWS
+# The views as an integrator reads them: the abstract against the routed
+# layout and the pin order, each Liberty view against the block's own port
+# timing at its corner, and each mode's written constraints against their
+# sources. The written constraints keep the port reference registers chosen
+# at the slow corner, so they are compared there.
+views-check: view-files
+	python3 scripts/check_views.py lef --views $(VIEWS) --def $(FINAL_RESULTS)/6_final.def \
+	  --cell-lef $(filter-out %_tech.lef,$(FLOW_LEFS))
+	$(foreach corner,slow typ fast,python3 scripts/check_views.py timing --views $(VIEWS) --corner $(corner) \
+	  --liberty $(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_$(corner))) --work $(OWN_CHECKS)/views/timing_$(corner) && ) true
+	python3 scripts/check_views.py sdc --views $(VIEWS) --corner slow \
+	  --liberty $(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_slow)) --work $(OWN_CHECKS)/views/sdc
 
 # WORST PATHS
 # The five worst setup paths of each mode at the slow corner and hold paths
