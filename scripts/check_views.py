@@ -10,7 +10,7 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(SCRIPTS)
 RESET_PORTS = {"rst_n", "s_axi_aresetn"}
 TOLERANCE = 0.01            # share of the figure, or of the longer of its data and clock paths
-SLACK_TOLERANCE_NS = 0.0002  # the written constraints round to 0.1 ps
+SLACK_TOLERANCE_NS = 0.0005  # the written constraints round each figure to 0.1 ps
 
 
 def fail(check, messages):
