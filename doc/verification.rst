@@ -326,6 +326,11 @@ RTL and this testbench: bench, coverage and mutants pass, with 28 of 30
 mutants caught (93.3%) and 20 of 20 in control logic, line coverage 99.3% and
 branch coverage 98.8%. The survivors are the two above.
 
+In the release layout's sign-off run (signoff-649b240, ``runs/``) the draw
+set two mutants aside by rule and drew others in their place. It caught 29
+of 30 and 20 of 20 in control logic, and the one survivor is the inverted
+gate clock of input slot 1.
+
 Readings of the specification
 -----------------------------
 

@@ -211,3 +211,52 @@ Other runs and what was not modelled
   and current density were not analysed.
 - The sign-off command's ``ir`` check was not run. It still judges the
   block, with the feed over the whole straps.
+
+Release layout: straps on a 37.8 um pitch (ir-feed-f4a8156)
+-----------------------------------------------------------
+
+The grid script now sets the strap pitch to 37.8 um (commit f4a8156), and
+the repair after hold repair of commit 3a37e7d followed. We ran ``make ir-feed
+IR_FEED_DIR=build/ir_feed_release`` once more on that layout, with the same
+stated feed. Each net now has 46 straps, and the feed lands on 552 ``VDD``
+and 528 ``VSS`` crossings (12 lines of each net). The workload's activity
+annotates all 131,741 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power (mW)
+     - ``VDD`` worst
+     - ``VSS`` worst
+   * - workload, flow resistances
+     - 23.12
+     - 2.65 mV (0.22%)
+     - 0.95 mV (0.08%)
+   * - workload, kit resistances
+     - 23.12
+     - 0.41 mV (0.03%)
+     - 0.31 mV (0.03%)
+   * - default activity, flow resistances
+     - 225.9
+     - 20.80 mV (1.73%)
+     - 16.57 mV (1.38%)
+   * - default activity, kit resistances
+     - 225.9
+     - 6.82 mV (0.57%)
+     - 7.26 mV (0.61%)
+
+.. code-block:: none
+
+   workload          23.123 mW  VDD   2.65 mV  0.221 % at 87.4 223.4, hold14073/VDD
+   workload          23.123 mW  VSS   0.95 mV  0.079 % at 810.7 1073.5, FILLER_232_1664/VSS
+   vectorless       225.878 mW  VDD  20.80 mV  1.733 % at 120.8 601.3, _31666_/VDD
+   vectorless       225.878 mW  VSS  16.57 mV  1.381 % at 697.5 877.3, _41324_/VSS
+   ir feed: PASS
+
+Every run now reads under 3% on both rails, and the workload stays within
+the block's share of 1.0%. The default activity gives more power on this
+layout (225.9 mW against 173.5 mW), from the cells that the slew bound and
+the repairs added, and is still the bound of the block's current: 188 mA on
+each rail. The sign-off's own ``ir`` check, with the feed over the whole
+straps, read 0.034% (``VDD``) and 0.026% (``VSS``) on this layout.

@@ -20,3 +20,11 @@ place-88ae333,2026-12-25,88ae333,placement,0.308,0,,,,,,stitch after global plac
 place-88ae333-reversed,2026-12-25,88ae333 with each chain's columns walked the other way,placement,0.322,0,,,,,,functional placement identical after global placement; every stage within 0.078 ns of place-88ae333
 route-88ae333,2026-12-25,88ae333,GDS,0.618,0,0.065,81 tracks on 76 edges,0,,,router's own final report (nominal parasitics); 512 read-data nets with no buffer
 signoff-88ae333,2026-12-25,88ae333,GDS and sign-off,0.5245,0,0.0570,,0,561970,38625,all checks passed but record (figures moved; run without --record)
+ir-feed-4c1d65a,2026-12-26,4c1d65a with the flow of fef1fb2,GDS and feed analysis,,,,,,,,stated TopMetal2 feed: workload 0.18%/0.23%; default activity 1.60%/4.67% (flow resistances) over 3%; strap pitch 37.8 um tried on a copy: 0.61%/1.12% (runs/ir_feed.rst)
+views-4c1d65a,2026-12-26,4c1d65a with the flow of fef1fb2,views,,,,,,,,Liberty clock-to-output without derates (480 arcs off 5%); SDC reference before SPEF (52 ps); TopMetal1 obstructed over straps; fixed in e3edd17 (runs/views.rst)
+route-f4a8156,2026-12-26,f4a8156,GDS,0.547,0,0.066,180 tracks on 156 edges,0,,,strap pitch 37.8 um; flow's own vectorless drop 1.09%/1.00% with every strap fed
+signoff-f4a8156,2026-12-26,f4a8156,GDS and sign-off,0.4869,0,0.0447,,0,,,FAIL electrical: u_eig_b0 A_DIN[8] slew 1.873 ns (hold buffer routed round the north-east stack); faults errored because the layout was rebuilt during the run
+route-3a37e7d,2026-12-26,3a37e7d,GDS,0.552,0,0.063,180 tracks on 156 edges,0,,,design rules repaired again after hold repair: 63 buffers on 45 nets; sign-off electrical slack routing pass
+signoff-649b240,2026-12-26,649b240 (flow of 3a37e7d),GDS and sign-off,0.4863,0,0.0367,,0,564741,38697,SIGNOFF PASS 30 checks with --record; nothing pending (runs/signoff_649b240.rst)
+ir-feed-f4a8156,2026-12-26,649b240 (flow of 3a37e7d),GDS and feed analysis,,,,,,,,stated feed on the 37.8 um straps: workload 0.22%/0.08%; default activity 225.9 mW 1.73%/1.38% (flow resistances)
+views-649b240,2026-12-26,649b240 (flow of 3a37e7d),views,,,,,,,,make views-check: LEF PASS; Liberty within 0.5% at slow typ fast; SDC within 0.3 ps

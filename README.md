@@ -11,84 +11,81 @@ the safety controller, and the host loads coefficients and limits over
 AXI4-Lite. It is one flat level with eight single-port SRAMs on IHP SG13G2,
 closed at 137.5 MHz at the slow corner.
 
-![Routed layout of 4c1d65a](runs/routed_4c1d65a.png)
+![Routed layout of the release](runs/routed_649b240.png)
 
 The north-west stack holds channel A's matrices, the north-east stack channel
 B's eigenvectors, the south corners the first product buffer and the weights
 and limits, and the west and east edges the second product buffer and the
-block sums (turned a quarter). The logic band lies between them.
+block sums (turned a quarter). The logic band lies between them. The vertical
+bars are the TopMetal1 supply straps.
 
 ## Targets and results
 
-Figures come from the runs named in the table, on the commit given. Run
-records are in `runs/` (`runs/runs.csv` is the table of runs); `sign-off`
-means the sign-off command's full run, `own` one of the project's own
-checks in `scripts/`.
+Figures come from the runs named in the table, on the layout built from the
+commit given. Run records are in `runs/` (`runs/runs.csv` is the table of
+runs); `sign-off` means the sign-off command's full run, `own` one of the
+project's own checks in `scripts/`.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| core clock 137.5 MHz (7.272 ns), slow corner, all modes | setup slack +0.112 ns, hold slack +0.032 ns (fast corner) | sign-off | 4c1d65a |
-| placed timing within 5% of the period (WNS no worse than -0.36 ns) | +0.394 ns at placement, ideal clocks | place-4c1d65a | 4c1d65a |
-| AXI4-Lite clock 68.75 MHz, divided from `clk` | generated clock on the clock gate, timed with `clk` | sign-off | 4c1d65a |
-| scan shift 25 MHz | mode `shift` at 40 ns, slack met | sign-off | 4c1d65a |
-| setup uncertainty 220 ps, hold 50 ps, 5% OCV | in every mode (check `sdc`) | sign-off | 4c1d65a |
-| port budgets (3.3, 3.0, 2.6, 5.8 ns; scan 40%) | met, from the mean clock arrival (checks `sdc`, `clocks`) | sign-off | 4c1d65a |
-| clock insertion at most 2.7 ns, skew within 0.6 ns | 2.216 ns, 0.318 ns (macro pins 1.898 to 1.942 ns) | own, clock-tree-check | 4c1d65a |
-| no register drives more than 32 loads | 0 of 3,504 over; 79 copy groups listed | own, fanout | 4c1d65a |
-| outline 1.4:1, 53% starting utilization | core 1687.68 x 1205.82 um (1.400), 53.0%; die 1707.84 x 1228.50 um (1.390), 2.098 mm2 | own, outline-check | 4c1d65a |
-| static IR drop within 3% per rail | 0.04% (fed over the TopMetal1 straps, see `runs/signoff_4c1d65a.rst`) | sign-off | 4c1d65a |
-| 250 kS/s sustained | 250.0 vectors a ms (FIGURE ksps) | testbench workload | 4c1d65a |
-| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | testbench workload | 4c1d65a |
-| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | testbench trip | 4c1d65a |
-| every arithmetic stage at least 55% of the period | 80.3% to 91.6% on routed timing | own, routed-stage-fill | 4c1d65a |
-| results, block sums and trips bit-exact on the workload | 12 of 12 runs pass | sign-off `bench` | 4c1d65a |
-| coverage at least 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off `coverage` | 4c1d65a |
-| mutants | 28 of 30, 20 of 20 in control logic | sign-off `mutants` | 4c1d65a |
-| DRC and LVS clean | 0 DRC markers, LVS clean | sign-off | 4c1d65a |
-| no control output unknown after reset | none unknown, RTL and final netlist | own, xprop-check | 4c1d65a |
-| TopMetal2 spacing (TM2.bR) | no TopMetal2 drawn, 0 violations | own, topmetal2-check | 4c1d65a |
+| core clock 137.5 MHz (7.272 ns), slow corner, all modes | setup slack +0.486 ns, hold slack +0.037 ns (fast corner) | sign-off | 649b240 |
+| placed timing within 5% of the period (WNS no worse than -0.36 ns) | +0.308 ns at placement, ideal clocks | place-88ae333 | 88ae333 |
+| AXI4-Lite clock 68.75 MHz, divided from `clk` | generated clock on the clock gate, timed with `clk` | sign-off | 649b240 |
+| scan shift 25 MHz | mode `shift` at 40 ns, slack met | sign-off | 649b240 |
+| setup uncertainty 220 ps, hold 50 ps, 5% OCV | in every mode (check `sdc`) | sign-off | 649b240 |
+| port budgets (3.3, 3.0, 2.6, 5.8 ns; scan 40%) | met, from the mean clock arrival (checks `sdc`, `clocks`) | sign-off | 649b240 |
+| clock insertion at most 2.7 ns, skew within 0.6 ns | 2.124 ns, 0.340 ns (slow corner, macro pins included) | own, clock-tree-check | 649b240 |
+| no register drives more than 32 loads | 0 of 3,504 over; 79 copy groups listed | own, fanout | 649b240 |
+| outline 1.4:1, 53% starting utilization | die 1709.76 x 1220.94 um (1.4004), 2.0875 mm2; core 1689.60 x 1205.82 um, 53.0% | own, outline-check | 649b240 |
+| static IR drop within 3% per rail | 0.034% (VDD), 0.026% (VSS), fed over the straps; 0.22% at the stated TopMetal2 feed | sign-off; ir-feed-f4a8156 | 649b240 |
+| 250 kS/s sustained | 250.0 vectors a ms (FIGURE ksps) | testbench workload | 649b240 |
+| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | testbench workload | 649b240 |
+| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | testbench trip | 649b240 |
+| every arithmetic stage at least 55% of the period | 78.9% to 88.0% on routed timing | own, routed-stage-fill | 649b240 |
+| results, block sums and trips bit-exact on the workload | 12 of 12 runs pass on the RTL, and on the final netlist from four start states | sign-off `bench`, `gatesim` | 649b240 |
+| coverage at least 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off `coverage` | 649b240 |
+| mutants | 29 of 30, 20 of 20 in control logic | sign-off `mutants` | 649b240 |
+| DRC and LVS clean | 0 DRC markers, LVS clean | sign-off | 649b240 |
+| no control output unknown after reset | none unknown, RTL and final netlist | own, xprop-check | 649b240 |
+| scan chains shift through every flip-flop | 8 chains of 438, one lockup latch where a chain passes from `clk` to `axi_clk` | own, scan-check | 649b240 |
+| TopMetal2 spacing (TM2.bR) | no TopMetal2 drawn, 0 violations | own, topmetal2-check | 649b240 |
+| read data captured with no logic before the register | 512 of 512 read-data nets are two-pin nets | `runs/closure_88ae333.rst` | 88ae333 |
 
-Cells: 29,594 after synthesis at LANES = 4 (23,424 at LANES = 2, for the
-record), against the planned 31,000 (`runs/synthesis.rst`). Power on the
-workload: 22.5 mW (sign-off, typical corner, extracted parasitics).
+Cells: 29,725 after synthesis at LANES = 4 (23,424 at LANES = 2, for the
+record), against the planned 31,000 (`runs/synthesis.rst`); 38,697 placed
+instances in the final layout. Power on the workload: 23.0 mW (sign-off,
+typical corner, extracted parasitics).
 
 ## Status
 
-One full run of the sign-off command on the layout built from 4c1d65a gave
-SIGNOFF PASS (`runs/signoff_4c1d65a.rst`), and the project's own checks pass
-on it. `make signoff` on a clean checkout of 9286f42, whose RTL and flow are
-those of the current main, rebuilt the layout to GDS and gave SIGNOFF PASS
-again, with every own check passing (18 minutes). `signoff/pending` lists
-nothing that the command fails.
+One full run of the sign-off command on the layout built from 649b240 gave
+SIGNOFF PASS with nothing pending (`runs/signoff_649b240.rst`), and every
+own check passes on it. `signoff/pending` is empty. The layout closes the
+items that were open at 4c1d65a (`runs/closure_88ae333.rst`): the die is
+1.4:1, no buffer stands between a memory's read-data pin and its capture
+register, the chains change clock once, behind a lockup latch, and the
+first stages no longer move with the scan stitch. The supply straps were
+halved in pitch after the supply feed analysis (`runs/ir_feed.rst`).
 
-Open items (the first two stand in `signoff/pending` as the project's own
-rows, the others are caveats of the figures above):
+Caveats of the figures above:
 
-- The router's repair puts a buffer between each memory's read-data pin and
-  its capture register. The specification asks for no logic between them;
-  the timing holds with over 1 ns of read-path slack.
-- Chains 3, 4 and 5 cross between `clk` and `axi_clk` registers 64 times,
-  without lockup latches. Shift-mode hold protects those paths: +0.138 ns
-  at the fast corner at the worst crossing, in a timing session of our own
-  on the sign-off parasitics. Two attempts to give the `axi_clk` registers
-  a chain of their own are recorded in `runs/first_stages.rst`.
-- Hold slack is thin (+0.032 ns at the fast corner), and the fast view of the
-  SRAMs is characterized at -55 C against the cells' -40 C.
-- The static drop of 0.04% assumes the top level feeds every TopMetal1
-  strap; the layout flow's vectorless estimate at 142 mW was 4.7% (VDD) and
-  5.4% (VSS).
-- The die's own aspect is 1.390, with the core at 1.400, because the margin
-  around the core is equal on all sides.
+- Hold slack is thin (+0.037 ns at the fast corner, at a memory's write
+  data), and the memories' fast view is characterized at -55 C against the
+  cells' -40 C.
+- The memories are the kit's black boxes in DRC and LVS, and density was
+  not checked; metal fill is left to the top level.
+- The clock trunk reaches the middle of the band later than the plan's
+  0.7 ns budget; the insertion as a whole is within 2.7 ns.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
+The chip team's notes are in `doc/integration.rst`.
 
 ## RTL freeze
 
 The RTL is frozen at commit 4c1d65a. From there an RTL change needs a
-reason from a report, a review or a failing test. At 53% utilization at the
-floorplan the die is 1707.84 um wide and 1228.50 um tall, 2.0981 mm2 (core
-1687.68 by 1205.82 um), and that outline joins the locked limits as a goal
-on `die_area_um2`.
+reason from a report, a review or a failing test; none was made. The
+outline joined the locked limits as a goal on `die_area_um2` (2.08 to 2.10
+mm2).
 
 ## Running it
 
@@ -108,9 +105,12 @@ early sign-off on the placed layout. It takes about five minutes.
 rebuilds the level from the RTL to GDS, runs the full sign-off command and
 the project's own checks (fanout, stage fill, clock insertion and skew,
 clock-pin slew, outline, four-state simulation, scan shift simulation,
-TopMetal2 spacing). `make`
+TopMetal2 spacing), and lists the worst paths of each mode
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make`
 builds the hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF,
-SDC by mode and the pin order.
+SDC by mode and the pin order. `make views-check` reads them back against
+the routed layout, and `make ir-feed` solves the static drop with the top
+level's stated supply feed.
 
 The project needs the `signoff` command (sign-off of the level, configured
 in `signoff/`), OpenROAD-flow-scripts with the ihp-sg13g2 platform, the IHP
