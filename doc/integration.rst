@@ -1,16 +1,24 @@
 Integration notes
 =================
 
-``sar_checker`` is handed to the chip as one hard block of 1707.84 by
-1228.50 um (2.098 mm2) with its eight SRAMs inside. It has one clock port,
+``sar_checker`` is handed to the chip as one hard block of 1709.76 by
+1220.94 um (2.0875 mm2) with its eight SRAMs inside. It has one clock port,
 two asynchronous resets and four interfaces: the demodulator on the west
 edge, ``trip`` and the block sums on the east edge, and AXI4-Lite, the resets
 and scan on the south edge. These notes give what the top level must provide
 and what it may do around the block.
 
-Unless another run is named, the figures come from run views-4c1d65a
-(``runs/views.rst``), which is the layout of RTL 4c1d65a built with the flow
-of commit fef1fb2, and will be refreshed from the release run.
+The figures come from the release layout, which is the RTL of 4c1d65a built
+with the flow of commit 649b240, and from three runs on it:
+
+- the views run, views-649b240 (``runs/views.rst``, section Release layout)
+- the sign-off run, signoff-649b240 (``runs/signoff_649b240.rst``), and the
+  own checks that followed it on the sign-off's extracted parasitics
+- the supply feed run, ir-feed-f4a8156 (``runs/ir_feed.rst``, section Release
+  layout)
+
+Each section names the run that its figures come from. Where none is named,
+they come from the views.
 
 Outline and pins
 ----------------
@@ -28,25 +36,25 @@ reaches 0.72 um into the die from its edge. No pin stands on the north edge.
      - Pins
    * - west
      - Metal3
-     - 78.54 to 112.14
-     - 30: ``clk`` (lowest, at 78.54), ``dm_valid``, ``dm_last``,
+     - 74.34 to 107.94
+     - 30: ``clk`` (lowest, at 74.34), ``dm_valid``, ``dm_last``,
        ``dm_channel``, ``dm_fwd_i``, ``dm_fwd_q``
    * - west
      - Metal3
-     - 899.22 to 918.54
+     - 895.86 to 915.18
      - 24: ``dm_rfl_i``, ``dm_rfl_q``
    * - east
      - Metal3
-     - 81.90 to 112.14
+     - 77.70 to 107.94
      - 37: ``bs_valid``, ``bs_ready``, ``bs_last``, ``bs_index``,
        ``bs_data[63:36]``
    * - east
      - Metal3
-     - 899.22 to 929.46
-     - 37: ``trip``, ``bs_data[35:0]``
+     - 895.86 to 926.10
+     - 37: ``trip`` (highest), ``bs_data[35:0]``
    * - south
      - Metal2 and Metal4
-     - 800.16 to 907.68
+     - 800.16 to 909.60
      - 135: ``s_axi_*``, ``axi_clk_en``, ``rst_n``, ``s_axi_aresetn``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
@@ -61,9 +69,9 @@ Supply
 
 The block's grid ends on TopMetal1, in straps 4 um wide that run from the
 south edge to the north edge. The straps are the supply pins. VDD and VSS
-straps stand in pairs on a 75.6 um pitch, and four more straps cross the
-supply pins of the two column memories, so that a strap of the right net
-lies over each of them.
+straps stand in pairs on a 37.8 um pitch. One more ``VDD`` strap lies over a
+supply pin of the column memory ``u_prod1``, which no regular strap of its
+net crosses (``doc/floorplan.rst``, section Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -72,37 +80,72 @@ lies over each of them.
      - Shapes on TopMetal1
      - Centres of the straps
    * - ``VDD``
-     - 26 straps, full height
-     - every 75.6 um from 30.08 to 1693.28 um, and 19.53, 55.03 and
-       1652.37 um
+     - 46 straps, full height
+     - every 37.8 um from 30.08 to 1693.28 um, and 19.53 um
    * - ``VSS``
-     - 23 straps, full height, and two pieces of 16 um over the column
-       memories (y 925.47 to 941.44 um)
-     - every 75.6 um from 38.08 to 1625.68 um, and 1665.14 um
+     - 44 straps, full height, and two pieces 16 um long near the west and
+       east edges (y 921.69 to 937.66 um)
+     - every 37.8 um from 38.08 to 1663.48 um, and the pieces at 12.86 and
+       1684.10 um
+
+The two ``VSS`` pieces drop via stacks to the Metal1 rails under them. The
+abstract also gives each strap a pin shape 1.64 um long at each end, which
+the strap covers.
 
 The memories' ``VDD!`` and ``VDDARRAY!`` run at the core supply and join
 ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. There is one supply
 domain.
 
-The top feeds the straps on TopMetal2, as worked out in run
-ir-feed-4c1d65a (``runs/ir_feed.rst``):
+The top feeds the straps on TopMetal2, as the feed run states it:
 
 - horizontal TopMetal2 lines 10 um wide across the whole block width, a
   ``VDD`` line every 100 um at most and a ``VSS`` line halfway between two
   ``VDD`` lines, so that neighbouring lines stand 40 um apart
-- a TopVia2 array of 2 by 5 cuts at every crossing of a line with a strap of
-  its own net, which is every strap (338 ``VDD`` and 276 ``VSS`` landings)
-- 18.8 mA per rail on the workload (22.5 mW at typical), and 145 mA per rail
-  at the flow's default activity, which is the bound
+- a TopVia2 array of 2 by 5 cuts at every crossing of a line with a
+  full-height strap of its own net (12 lines of each net, 552 ``VDD`` and
+  528 ``VSS`` landings)
+- 19.3 mA per rail on the workload (23.12 mW at 1.2 V, typical corner), and
+  188 mA per rail at the flow's default activity (225.9 mW), which is the
+  bound
 
 The static drop limit of 3% per rail is divided between the levels, since
 their drops add. The block takes 1.0% (12 mV) from the TopMetal2 landings to
 its cells, and the top takes 2.0% (24 mV) from its supply to the landings at
-the block's current. With sources only at the landings, the block reads
-0.18% (``VDD``) and 0.23% (``VSS``) on the workload. At the default-activity
-bound it reads 0.63% and 0.89% with the kit's layer resistances, but 1.60%
-and 4.67% with the flow's. That last figure is over the block's share and
-does not fall with a closer feed, because it arises in the block's own grid
+the block's current. With sources only at the landings, the feed run reads
+the following worst drops in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Layer resistances
+     - ``VDD``
+     - ``VSS``
+   * - workload
+     - flow
+     - 0.22%
+     - 0.08%
+   * - workload
+     - kit
+     - 0.03%
+     - 0.03%
+   * - default
+     - flow
+     - 1.73%
+     - 1.38%
+   * - default
+     - kit
+     - 0.57%
+     - 0.61%
+
+The workload stays within the block's share, and ``make ir-feed`` fails
+when it does not. At the default-activity bound the block is within its share
+with the kit's resistances, and over it with the flow's, though under the 3%
+limit.
+
+The straps stood on a 75.6 um pitch until the same analysis of an earlier
+layout read 4.67% on ``VSS`` at the default activity, almost all of it in the
+Metal1 rails between via stacks. The pitch was halved because of it
 (``runs/ir_feed.rst``).
 
 Routing over the block
@@ -124,7 +167,7 @@ their ends.
 Clock
 -----
 
-``clk`` enters on the west edge, 78.54 um above the south-west corner, and
+``clk`` enters on the west edge, 74.34 um above the south-west corner, and
 comes from the chip's clock pad. The block's tree starts at that pin, so
 the top must drive it early by the block's insertion. The
 Liberty views hold the insertion as the clock tree paths of ``clk``
@@ -138,24 +181,28 @@ Liberty views hold the insertion as the clock tree paths of ``clk``
      - Mean arrival at the registers (ns)
      - Early and late arrival with 5% OCV (ns)
    * - slow
-     - 1.656 to 1.958
-     - 1.943
-     - 1.628 to 2.116
+     - 1.547 to 1.869
+     - 1.842
+     - 1.614 to 2.124
    * - typ
-     - 1.053 to 1.242
-     - 1.238
-     -
+     - 0.994 to 1.188
+     - 1.177
+     - 1.041 to 1.350
    * - fast
-     - 0.721 to 0.843
-     - 0.845
-     - 0.706 to 0.908
+     - 0.687 to 0.816
+     - 0.805
+     - 0.721 to 0.937
 
-The nominal insertion runs from the clock pin of ``u_mat_a0`` to the latest
-register. The mean arrival is what the port budgets count from (run
-views-4c1d65a), and the OCV arrivals come from the layout flow's final clock
-report (``6_final_clock.rpt``) of the same layout. The top's neighbours of
-the block should be clocked at the block's mean arrival, so that the budgets
-below hold as they are.
+The nominal insertion is read from the Liberty views. It runs from the clock
+pin of ``u_bsum`` to the latest register (``u_eig_b0.dout_q[7]``) at every
+corner. The mean arrival is what the port budgets count from, as the views
+run reads it with the written constraints. Both rest on the router's
+parasitics, which the views carry. The OCV arrivals come from the own checks'
+timing sessions on the sign-off's extraction, in which the clock arrives
+later (mean 1.929 ns at slow against 1.842 ns). There the own clock tree check
+reads 2.124 ns of insertion and 0.340 ns of skew at slow, within the limits
+of 2.7 ns and 0.6 ns. The top's neighbours of the block should be clocked at
+the block's mean arrival, so that the budgets below hold as they are.
 
 ``axi_clk`` is made inside the block, by a clock gate on ``clk`` that
 ``axi_clk_en`` enables. The chip's clock generator drives ``axi_clk_en`` from
@@ -252,26 +299,27 @@ Scan
 ----
 
 The block has eight chains of 438 flip-flops. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. Each chain passes an even number of
-inverters, so a bit leaves as it entered. ``test_mode`` is high in both test
-modes, and ``scan_en`` is high in shift. Both are static within a mode. The
-block holds them by case analysis and times no path from them, so the Liberty
-views have no arcs on them, and the top must let them settle between
-modes.
+``scan_in[n]`` to ``scan_out[n]``. No chain passes an inverter, so a bit
+leaves as it entered. ``test_mode`` is high in both test modes, and
+``scan_en`` is high in shift. Both are static within a mode. The block holds
+them by case analysis and times no path from them, so the Liberty views have
+no arcs on them, and the top must let them settle between modes.
 
 Shift runs at 25 MHz (40 ns) on ``clk``. In shift ``scan_en`` holds the AXI
 clock gate open, so ``clk`` itself clocks every flip-flop and ``axi_clk_en``
-is not needed. Chains 3, 4 and 5 change between ``clk`` and ``axi_clk``
-registers 64 times without lockup latches, and shift-mode hold covers those
-paths (README, section Status). In test mode ``trip`` is held high.
+is not needed. The 94 flip-flops on ``axi_clk`` stand together at the end of
+chain 3, and a lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``) stands
+between its last ``clk`` flip-flop and its first ``axi_clk`` flip-flop. It is
+the only change of clock in any chain (``doc/floorplan.rst``, section Scan).
+In test mode ``trip`` is held high.
 
 Antennas at the edge
 --------------------
 
 The abstract carries each signal pin's antenna figures, computed from the
 layout. An input's gate area is that of the cell its net reaches, and an
-output's diffusion area is that of its driver and of any antenna diode on
-its net.
+output's diffusion area is that of its driver. The four unused address
+inputs reach no cell and carry no figure.
 
 .. list-table::
    :header-rows: 1
@@ -280,44 +328,51 @@ its net.
      - Cell inside
      - Gate area (um2)
      - Diffusion area (um2)
-   * - most inputs
+   * - 126 inputs, all others
      - ``sg13g2_buf_1``
      - 0.1807
      -
-   * - 16 inputs with a diode (``dm_last``, ``dm_fwd_i[0,6,7,10,11]``,
-       ``dm_fwd_q[0]``, ``dm_rfl_i[0,2,7,8]``, ``dm_rfl_q[4,5,8,10]``,
-       ``scan_in[6]``)
-     - ``sg13g2_buf_1`` and ``sg13g2_antennanp``
-     - 0.1807
-     - 2.0154
-   * - ``clk``
-     - ``sg13g2_buf_16``
-     - 1.4508
+   * - ``dm_valid``, ``dm_fwd_q[9]``, ``rst_n``, ``scan_in[1]``
+     - ``sg13g2_buf_2``
+     - 0.2132
+     -
+   * - ``scan_in[2,3,4,5,7]``
+     - ``sg13g2_buf_4``
+     - 0.3146
      -
    * - ``scan_en``
      - ``sg13g2_buf_8``
      - 0.7254
      -
-   * - ``rst_n``, ``s_axi_aresetn``, ``test_mode``
-     - ``sg13g2_buf_2``
-     - 0.2132
+   * - ``clk``
+     - ``sg13g2_buf_16``
+     - 1.4508
      -
-   * - most outputs
+   * - 87 outputs, all others
      - ``sg13g2_buf_1``
      -
      - 0.7086
-   * - ``trip``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+   * - ``bs_data[5,9,24,25,37,39]``, ``s_axi_rdata[10,11,12,15,16,19]``,
+       ``s_axi_awready``, ``s_axi_wready``
      - ``sg13g2_buf_2``
      -
      - 0.7068
+   * - ``bs_data[26:31]``, ``bs_data[36]``
+     - ``sg13g2_inv_1``
+     -
+     - 0.6324
+   * - ``bs_data[32:35]``, ``bs_data[38]``, ``scan_out[0,1,2,4,5,6,7]``
+     - ``sg13g2_buf_4``
+     -
+     - 1.4136
    * - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
      - ``sg13g2_tielo``
      -
      - 0.2992
 
-The top's antenna check sees these figures. The block protects its inputs
-only with the diodes listed, so a long top-level wire into any other input
-needs a diode at the top.
+The top's antenna check sees these figures. The release layout has no
+antenna diode, so a long top-level wire into any input needs a diode at the
+top.
 
 Metal fill and density
 ----------------------
@@ -331,8 +386,8 @@ Fast corner
 
 The kit characterizes the SRAMs' fast view at -55 C and the cells' at
 -40 C, so the block's fast timing and its fast Liberty view mix the two. The
-block's hold slack at fast is thin (+0.032 ns at the sign-off of 4c1d65a),
-and it rests on that mixed corner.
+block's hold slack at fast is thin (+0.037 ns in the sign-off run, at a
+memory's data input), and it rests on that mixed corner.
 
 Hand-off views
 --------------
@@ -371,11 +426,11 @@ OCV in every timing arc, so the top must not derate the block's cell again.
 Only the clock tree paths are nominal.
 
 The written constraints name the register nearest the mean clock arrival at
-the slow corner as the reference of every port delay. At the fast corner that
-register is up to 7.9 ps from the mean, so a top that times the block at fast
-with them sees port slacks shifted by that much.
+the slow corner as the reference of every port delay. Read at typ and fast,
+they give port slacks up to 3.5 ps and 1.0 ps from those of their sources,
+so a top that times the block at those corners with them sees port slacks
+shifted by that much.
 
-The netlist lacks the 16 antenna diodes, which are physical cells only, so a
-timer that reads it with the SPEF warns of their nets.
-``scripts/check_views.py`` checks the views against the layout
-(``runs/views.rst``).
+The release layout has no antenna diode, and OpenSTA reads the netlist with
+the SPEF without a warning. ``scripts/check_views.py`` checks the views
+against the layout (``runs/views.rst``).

@@ -362,3 +362,144 @@ Not checked
 - The GDS was not read back, and no DRC or LVS was run on the views.
 - The 1% bound is set for slow and fast. The typical view was compared as
   well and passes.
+
+Release layout (views-649b240)
+------------------------------
+
+Run views-649b240 builds the hand-off views of the release layout in
+``build/flow`` (RTL 4c1d65a, flow of commit 649b240) and reads them with the
+checks above. The view scripts are those of the fixes above. ``make
+views-check`` ran the three parts on the views as written. The sdc part failed
+there on rounding alone, so it was run again by itself once commit 649b240 had
+raised its tolerance, and once more at typ and at fast for the mean clock
+arrivals of those corners.
+
+.. code-block:: none
+
+   make views
+   make views-check
+   python3 scripts/check_views.py sdc --views build/flow/views --corner CORNER \
+     --liberty LIBERTY --work DIR
+
+The abstract passes. Its size is the die, 1709.76 by 1220.94 um, and all 263
+signal pins stand where the pin order and the DEF put them. ``VDD`` has 138
+TopMetal1 pin shapes and ``VSS`` 134. These are 46 ``VDD`` and 44 ``VSS``
+straps, each given over its whole length and as a piece 1.64 um long at each
+end, and two ``VSS`` pieces 16 um long at x 12.86 and 1684.10 um. The layout
+has no antenna diode, so 137 inputs carry gate area and only the 122 outputs
+carry diffusion.
+
+.. code-block:: none
+
+   Antenna figures: 137 pins with gate area, 122 with diffusion area.
+   views lef: PASS
+
+The Liberty views pass at every corner, each over 1008 arcs. The largest
+difference of each kind of arc, as a share of the figure, or for setup of its
+longer path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock to output, late
+     - Clock to output, early
+     - Setup
+     - Hold
+   * - slow
+     - +0.09% (``bs_data[27]`` fall)
+     - +0.23% (``trip`` rise)
+     - +0.29% (``s_axi_wvalid`` fall)
+     - +0.34% (``s_axi_awvalid`` rise)
+   * - typ
+     - +0.10% (``bs_data[35]`` rise)
+     - +0.19% (``trip`` rise)
+     - +0.48% (``s_axi_wvalid`` fall)
+     - +0.26% (``s_axi_wvalid`` rise)
+   * - fast
+     - +0.11% (``bs_data[27]`` rise)
+     - +0.11% (``trip`` fall)
+     - +0.45% (``s_axi_wvalid`` fall)
+     - +0.20% (``s_axi_awvalid`` rise)
+
+The clock tree paths of ``clk`` equal the block's nominal insertion within
+0.3 ps at every corner. The rise runs from the clock pin of ``u_bsum`` to
+``u_eig_b0.dout_q[7]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock tree path, rise, view (ns)
+     - Block (ns)
+   * - slow
+     - 1.5469 to 1.8691
+     - 1.5470 to 1.8687
+   * - typ
+     - 0.9939 to 1.1884
+     - 0.9940 to 1.1882
+   * - fast
+     - 0.6870 to 0.8157
+     - 0.6869 to 0.8156
+
+OpenSTA reads every view, the netlist and the SPEF without a warning. The
+16 diode pins and 86 diode nets of the earlier layout are gone with the
+diodes.
+
+Each mode's written constraints against its sources, at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Endpoints
+     - Largest difference (ns)
+     - Differing over 0.2 ps (``make views-check``)
+     - Differing over 0.5 ps (run again)
+   * - func
+     - 17475
+     - 0.0003
+     - 44
+     - 0
+   * - shift
+     - 16874
+     - 0.0002
+     - 68
+     - 0
+   * - capture
+     - 16874
+     - 0.0003
+     - 44
+     - 0
+
+The slack tolerance of the sdc part was raised from 0.2 to 0.5 ps in commit
+649b240, because each figure of the written files is rounded to 0.1 ps and
+on the release layout these roundings added up to 0.3 ps (44 endpoints in
+func) at the old tolerance.
+
+.. code-block:: none
+
+   mode     endpoints    differ   largest_ns read_warnings
+   func         17475         0       0.0003            0
+   shift        16874         0       0.0002            0
+   capture      16874         0       0.0003            0
+   func     mean clock arrival at the registers, from which the budgets count: clk 1.8424 ns, axi_clk 1.8396 ns
+   shift    mean clock arrival at the registers, from which the budgets count: clk 1.8423 ns
+   capture  mean clock arrival at the registers, from which the budgets count: clk 1.8424 ns, axi_clk 1.8396 ns
+   views sdc: PASS
+
+Read at typ and at fast, the written files keep the reference registers of
+the slow corner, so the check fails there as it should. The port slacks
+differ from the sources' by up to 3.5 ps at typ (508 endpoints in shift) and
+1.0 ps at fast (508 in shift). The mean clock arrivals are 1.1766 ns
+(``clk``) and 1.1774 ns (``axi_clk``) at typ, and 0.8045 and 0.8020 ns at
+fast.
+
+Not checked on the release layout:
+
+- The views carry the router's SPEF at every corner. The sign-off's
+  extraction puts the clock later, with a mean arrival of 1.929 ns at slow
+  against the views' 1.842 ns (signoff-649b240).
+- The Liberty views are of the functional mode only.
+- The views' GDS was not read back. It is the same file as the layout's
+  ``6_final.gds``, on which the sign-off run checked DRC and LVS.
