@@ -28,3 +28,4 @@ route-3a37e7d,2026-12-26,3a37e7d,GDS,0.552,0,0.063,180 tracks on 156 edges,0,,,d
 signoff-649b240,2026-12-26,649b240 (flow of 3a37e7d),GDS and sign-off,0.4863,0,0.0367,,0,564741,38697,SIGNOFF PASS 30 checks with --record; nothing pending (runs/signoff_649b240.rst)
 ir-feed-f4a8156,2026-12-26,649b240 (flow of 3a37e7d),GDS and feed analysis,,,,,,,,stated feed on the 37.8 um straps: workload 0.22%/0.08%; default activity 225.9 mW 1.73%/1.38% (flow resistances)
 views-649b240,2026-12-26,649b240 (flow of 3a37e7d),views,,,,,,,,make views-check: LEF PASS; Liberty within 0.5% at slow typ fast; SDC within 0.3 ps
+release-1dfe2f6,2026-12-26,1dfe2f6 (clean checkout),GDS and sign-off,0.4863,0,0.0367,,0,564741,38697,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check; --release: SIGNOFF PASS 31 checks; views-check PASS (runs/release_1.0.rst)

@@ -56,6 +56,24 @@ record), against the planned 31,000 (`runs/synthesis.rst`); 38,697 placed
 instances in the final layout. Power on the workload: 23.0 mW (sign-off,
 typical corner, extracted parasitics).
 
+## Release 1.0
+
+Release 1.0 is commit 1dfe2f6. On a clean checkout of it, `make signoff`
+rebuilt the level to GDS and gave SIGNOFF PASS with nothing pending and
+every own check passing (18 min 41 s), `signoff run
+signoff/sar_checker.toml --release` gave SIGNOFF PASS with all 31 checks,
+the faults of every own check and the recorded figures included (14 min),
+and `make views-check` passed (`runs/release_1.0.rst`). The layout it
+built is the one whose figures the table above gives: `--record` wrote
+exactly the committed `runs/signoff.csv`, so the commit 649b240 in the
+table stands for the same layout as 1dfe2f6.
+
+Closed in this release: the die at 1.4:1, read data captured with no buffer
+before its register, a lockup latch at the chains' one change of clock,
+first stages that no longer move with the scan stitch, the supply feed that
+the top level must provide, and hand-off views read back against the block.
+Open: none of the targets. The caveats below stand.
+
 ## Status
 
 One full run of the sign-off command on the layout built from 649b240 gave
