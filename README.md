@@ -22,33 +22,35 @@ bars are the TopMetal1 supply straps.
 ## Targets and results
 
 Figures come from the runs named in the table, on the layout built from the
-commit given. Run records are in `runs/` (`runs/runs.csv` is the table of
-runs); `sign-off` means the sign-off command's full run, `own` one of the
-project's own checks in `scripts/`.
+commit given: 1dfe2f6 is release 1.0, whose clean-checkout runs are in
+`runs/release_1.0.rst` (the same layout was first signed off as
+signoff-649b240, `runs/signoff_649b240.rst`). Run records are in `runs/`
+(`runs/runs.csv` is the table of runs); `sign-off` means the sign-off
+command's full run, `own` one of the project's own checks in `scripts/`.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| core clock 137.5 MHz (7.272 ns), slow corner, all modes | setup slack +0.486 ns, hold slack +0.037 ns (fast corner) | sign-off | 649b240 |
+| core clock 137.5 MHz (7.272 ns), slow corner, all modes | setup slack +0.486 ns, hold slack +0.037 ns (fast corner) | sign-off | 1dfe2f6 |
 | placed timing within 5% of the period (WNS no worse than -0.36 ns) | +0.308 ns at placement, ideal clocks | place-88ae333 | 88ae333 |
-| AXI4-Lite clock 68.75 MHz, divided from `clk` | generated clock on the clock gate, timed with `clk` | sign-off | 649b240 |
-| scan shift 25 MHz | mode `shift` at 40 ns, slack met | sign-off | 649b240 |
-| setup uncertainty 220 ps, hold 50 ps, 5% OCV | in every mode (check `sdc`) | sign-off | 649b240 |
-| port budgets (3.3, 3.0, 2.6, 5.8 ns; scan 40%) | met, from the mean clock arrival (checks `sdc`, `clocks`) | sign-off | 649b240 |
-| clock insertion at most 2.7 ns, skew within 0.6 ns | 2.124 ns, 0.340 ns (slow corner, macro pins included) | own, clock-tree-check | 649b240 |
-| no register drives more than 32 loads | 0 of 3,504 over; 79 copy groups listed | own, fanout | 649b240 |
-| outline 1.4:1, 53% starting utilization | die 1709.76 x 1220.94 um (1.4004), 2.0875 mm2; core 1689.60 x 1205.82 um, 53.0% | own, outline-check | 649b240 |
+| AXI4-Lite clock 68.75 MHz, divided from `clk` | generated clock on the clock gate, timed with `clk` | sign-off | 1dfe2f6 |
+| scan shift 25 MHz | mode `shift` at 40 ns, slack met | sign-off | 1dfe2f6 |
+| setup uncertainty 220 ps, hold 50 ps, 5% OCV | in every mode (check `sdc`) | sign-off | 1dfe2f6 |
+| port budgets (3.3, 3.0, 2.6, 5.8 ns; scan 40%) | met, from the mean clock arrival (checks `sdc`, `clocks`) | sign-off | 1dfe2f6 |
+| clock insertion at most 2.7 ns, skew within 0.6 ns | 2.124 ns, 0.340 ns (slow corner, macro pins included) | own, clock-tree-check | 1dfe2f6 |
+| no register drives more than 32 loads | 0 of 3,504 over; 79 copy groups listed | own, fanout | 1dfe2f6 |
+| outline 1.4:1, 53% starting utilization | die 1709.76 x 1220.94 um (1.4004), 2.0875 mm2; core 1689.60 x 1205.82 um, 53.0% | own, outline-check | 1dfe2f6 |
 | static IR drop within 3% per rail | 0.034% (VDD), 0.026% (VSS), fed over the straps; 0.22% at the stated TopMetal2 feed | sign-off; ir-feed-f4a8156 | 649b240 |
-| 250 kS/s sustained | 250.0 vectors a ms (FIGURE ksps) | testbench workload | 649b240 |
-| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | testbench workload | 649b240 |
-| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | testbench trip | 649b240 |
-| every arithmetic stage at least 55% of the period | 78.9% to 88.0% on routed timing | own, routed-stage-fill | 649b240 |
-| results, block sums and trips bit-exact on the workload | 12 of 12 runs pass on the RTL, and on the final netlist from four start states | sign-off `bench`, `gatesim` | 649b240 |
-| coverage at least 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off `coverage` | 649b240 |
-| mutants | 29 of 30, 20 of 20 in control logic | sign-off `mutants` | 649b240 |
-| DRC and LVS clean | 0 DRC markers, LVS clean | sign-off | 649b240 |
-| no control output unknown after reset | none unknown, RTL and final netlist | own, xprop-check | 649b240 |
-| scan chains shift through every flip-flop | 8 chains of 438, one lockup latch where a chain passes from `clk` to `axi_clk` | own, scan-check | 649b240 |
-| TopMetal2 spacing (TM2.bR) | no TopMetal2 drawn, 0 violations | own, topmetal2-check | 649b240 |
+| 250 kS/s sustained | 250.0 vectors a ms (FIGURE ksps) | testbench workload | 1dfe2f6 |
+| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | testbench workload | 1dfe2f6 |
+| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | testbench trip | 1dfe2f6 |
+| every arithmetic stage at least 55% of the period | 78.9% to 88.0% on routed timing | own, routed-stage-fill | 1dfe2f6 |
+| results, block sums and trips bit-exact on the workload | 12 of 12 runs pass on the RTL, and on the final netlist from four start states | sign-off `bench`, `gatesim` | 1dfe2f6 |
+| coverage at least 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off `coverage` | 1dfe2f6 |
+| mutants | 29 of 30, 20 of 20 in control logic | sign-off `mutants` | 1dfe2f6 |
+| DRC and LVS clean | 0 DRC markers, LVS clean | sign-off | 1dfe2f6 |
+| no control output unknown after reset | none unknown, RTL and final netlist | own, xprop-check | 1dfe2f6 |
+| scan chains shift through every flip-flop | 8 chains of 438, one lockup latch where a chain passes from `clk` to `axi_clk` | own, scan-check | 1dfe2f6 |
+| TopMetal2 spacing (TM2.bR) | no TopMetal2 drawn, 0 violations | own, topmetal2-check | 1dfe2f6 |
 | read data captured with no logic before the register | 512 of 512 read-data nets are two-pin nets | `runs/closure_88ae333.rst` | 88ae333 |
 
 Cells: 29,725 after synthesis at LANES = 4 (23,424 at LANES = 2, for the
@@ -63,10 +65,10 @@ rebuilt the level to GDS and gave SIGNOFF PASS with nothing pending and
 every own check passing (18 min 41 s), `signoff run
 signoff/sar_checker.toml --release` gave SIGNOFF PASS with all 31 checks,
 the faults of every own check and the recorded figures included (14 min),
-and `make views-check` passed (`runs/release_1.0.rst`). The layout it
-built is the one whose figures the table above gives: `--record` wrote
-exactly the committed `runs/signoff.csv`, so the commit 649b240 in the
-table stands for the same layout as 1dfe2f6.
+and `make views-check` passed (`runs/release_1.0.rst`). The table above gives
+the figures of these runs. `--record` wrote exactly the committed
+`runs/signoff.csv`, so the layout is the one signed off earlier as
+signoff-649b240.
 
 Closed in this release: the die at 1.4:1, read data captured with no buffer
 before its register, a lockup latch at the chains' one change of clock,
@@ -76,9 +78,9 @@ Open: none of the targets. The caveats below stand.
 
 ## Status
 
-One full run of the sign-off command on the layout built from 649b240 gave
-SIGNOFF PASS with nothing pending (`runs/signoff_649b240.rst`), and every
-own check passes on it. `signoff/pending` is empty. The layout closes the
+The release layout gives SIGNOFF PASS with nothing pending, on its first
+run (`runs/signoff_649b240.rst`) and again from a clean checkout of 1dfe2f6
+(`runs/release_1.0.rst`), and every own check passes on it. `signoff/pending` is empty. The layout closes the
 items that were open at 4c1d65a (`runs/closure_88ae333.rst`): the die is
 1.4:1, no buffer stands between a memory's read-data pin and its capture
 register, the chains change clock once, behind a lockup latch, and the
