@@ -186,7 +186,7 @@ through each end of the stack.
 
 A gap runs its nets on Metal2 and Metal4 at a pitch of 0.48 um, and half of
 the tracks are held back for detailed routing, which gives 2.08 nets a
-micron. Global routing itself holds back 65% of Metal2 and 15% of Metal4. The north row has 1685.76 - 2 x 784.48 = 116.80 um of gaps.
+micron. Global routing itself holds back 65% of Metal2 and 15% of Metal4. The north row of the release layout has 1689.60 - 2 x 784.48 = 120.64 um of gaps.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ micron. Global routing itself holds back 65% of Metal2 and 15% of Metal4. The no
    * - north middle
      - 110
      - 52.8 um
-     - 64.2 um
+     - 68.0 um
      - 147
    * - north east
      - 55
@@ -212,9 +212,10 @@ micron. Global routing itself holds back 65% of Metal2 and 15% of Metal4. The no
      - 26.2 um
      - 51
 
-The spare 11 um goes to the middle gap, because the capture registers'
+The spare 15.2 um goes to the middle gap, because the capture registers'
 nets leave mostly towards the lanes in the middle of the band. The crossing
-counts were taken from the global routes at y = 990 um. They exceed the
+counts were taken from the global routes at y = 990 um of the first layout
+of this floorplan (run fp-redesign-53), and were not taken again. They exceed the
 budget by 12% in all, since repair splits some write data nets and the scan
 chains enter each channel once per chain.
 
@@ -362,7 +363,7 @@ Changes from the plan
 
 The plan put the memories in four stacks of two, along the north and south
 edges, and called for a new floorplan below about 1.72 mm of core width. At
-the counted size the core is 1685.76 um wide. Two stacks side by side leave
+the first synthesis's count the core was 1685.76 um wide. Two stacks side by side leave
 116.8 um of gaps, and the four stacks needed 182.9 um, of which the south
 middle gap alone carried 135 pins and the exits of two south channels. A
 placement trial at 48.5% utilization, where the stacks fit, reached -0.248 ns
