@@ -75,3 +75,7 @@ layout constraints went back to those of 4c1d65a (fef1fb2), whose layout
 signed off. The chains of that layout cross between ``clk`` and ``axi_clk``
 without lockup latches, which stays open, and the restitch with a port
 buffer kept on ``dm_valid`` is the next attempt.
+
+The chains were restitched after global placement in 88ae333, with every
+port net held whole through repair, and the first stages no longer move with
+the stitch (``runs/closure_88ae333.rst``).
