@@ -53,7 +53,7 @@ export IO_PLACER_V = Metal2 Metal4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_nets.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/fence_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl

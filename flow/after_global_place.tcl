@@ -1,0 +1,4 @@
+# STAGES AFTER GLOBAL PLACEMENT
+# Each script reads the placement that the previous one left.
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir scan_stitch.tcl]
