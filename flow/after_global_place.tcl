@@ -1,4 +1,5 @@
 # STAGES AFTER GLOBAL PLACEMENT
 # Each script reads the placement that the previous one left.
 set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir register_copies.tcl]
 source [file join $flow_dir scan_stitch.tcl]

@@ -97,6 +97,25 @@ foreach port {rst_n s_axi_aresetn} {
   }
 }
 
+# REGISTER COPIES
+# The figures of each register that the copy stage touched, after repair
+# and legalization, beside those from before the stage.
+source [file join [file dirname [file normalize [info script]]] copy_figures.tcl]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set copies_in [open $report_dir/3_place_copies.tsv]
+set copies_out [open $report_dir/3_place_copies_final.tsv w]
+puts $copies_out [join [concat [split [gets $copies_in] \t] loads_after distance_after_um slack_after_ns] \t]
+while {[gets $copies_in line] >= 0} {
+  set inst [$block findInst [lindex [split $line \t] 3]]
+  if {$inst eq "NULL"} { utl::error FLW 948 "The register copy [lindex [split $line \t] 3] is gone after placement." }
+  puts $copies_out [join [concat [split $line \t] [copy_figures $inst]] \t]
+}
+close $copies_in
+close $copies_out
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 # TIMING BY STAGE
 # Stage registers carry their channel and stage (a_s3_sum, b_s5_proj,
 # c_s1_diff); every other endpoint counts under its unit. Scan and reset

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -16,11 +17,15 @@ EXEMPT_PINS = {"CLK", "A_CLK", "A_BIST_CLK", "SCE", "SCD", "RESET_B", "SET_B"}
 LOCKUP = re.compile(r"sg13g2_dllrq")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 REGISTER = re.compile(r"sg13g2_s?df")
-# A copy is named *_copy*, or is a register that layout repair split off
-# another one (its name with a number appended).
+# A copy is named *_copy*, is a register that layout repair split off
+# another one (its name with a number appended), or one that the layout's
+# copy stage added (_placed and a number appended).
 COPY_NAME = re.compile(r"_copy")
 SPLIT_NAME = re.compile(r"^(.*\$_\w+?)_(\d+)$")
+PLACED_NAME = re.compile(r"^(.*)_placed(\d+)$")
+NEAR_UM = 150.0
 REASONS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "copy_reasons.csv")
+DISTANCE_REASONS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "copy_distance_reasons.csv")
 REASON_COLUMNS = ["group", "cause", "reason", "source"]
 CAUSES = ("placed timing", "load count", "timing")
 RECORD_COLUMNS = ["group", "original", "copy", "loads_before", "loads_after", "distance_um", "cause", "reason",
@@ -62,9 +67,17 @@ def base_name(register):
     return register.split("$")[0].replace("\\", "")
 
 
+PLACED_ORIGINALS = set()
+
+
 def copy_set(register):
-    """The RTL name of a register's copies, without indices or copy number."""
-    return re.sub(r"_copy\d*", "_copy", re.sub(r"\[[^\]]*\]", "", base_name(register)))
+    """The RTL name of a register's copies, without indices or copy number.
+    Copies that the layout added, and the registers they were made from, form
+    a set of their own."""
+    name = re.sub(r"_copy\d*", "_copy", re.sub(r"\[[^\]]*\]", "", base_name(register)))
+    if PLACED_NAME.match(register) or register in PLACED_ORIGINALS:
+        return name + "_placed"
+    return name
 
 
 def original_name(register):
@@ -95,17 +108,36 @@ def read_reasons(path):
     return reasons
 
 
+def read_distance_reasons(path):
+    """Copies allowed farther than NEAR_UM from their loads, by name pattern, with the reason."""
+    if not os.path.isfile(path):
+        sys.exit("fanout: no distance reason table %s" % path)
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != ["copy", "reason"]:
+        sys.exit("fanout: %s does not start with copy,reason" % path)
+    reasons = []
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 2 or not all(row):
+            sys.exit("fanout: %s:%d: line not understood" % (path, number))
+        reasons.append((row[0], row[1]))
+    return reasons
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed_def", help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reasons", default=REASONS, help="why each set of copies was made")
+    parser.add_argument("--distance-reasons", default=DISTANCE_REASONS,
+                        help="copies that may stand farther than %.0f um from their loads, and why" % NEAR_UM)
     parser.add_argument("--record", help="CSV of every copy group, written whatever the verdict")
     args = parser.parse_args()
 
     sizes, directions = read_lef(args.lef)
     pin_centres = read_pin_centres(args.lef)
     reasons = read_reasons(args.reasons)
+    distance_reasons = read_distance_reasons(args.distance_reasons)
     _, _, components, pins, nets, _, _ = read_def(args.placed_def)
     masters = {name: component[0] for name, component in components.items()}
     unknown = sorted({m for m in masters.values() if m not in directions})
@@ -187,6 +219,12 @@ def main():
     # told by name instead: the index right after _copy numbers the copy.
     copies = [r for r in registers if COPY_NAME.search(r)]
     for register in registers:
+        placed = PLACED_NAME.match(register)
+        if placed and placed.group(1) in fanout:
+            copies.extend([register, placed.group(1)])
+            if not COPY_NAME.search(placed.group(1)):
+                PLACED_ORIGINALS.add(placed.group(1))
+            continue
         split = SPLIT_NAME.match(register)
         if split and split.group(1) in fanout:
             copies.extend([register, split.group(1)])
@@ -292,6 +330,27 @@ def main():
     print("Registers over %d loads: %d of %d" % (LIMIT, len(over), len(registers)))
     for register in over:
         print("OVER %-60s %5d" % (register.replace("\\", ""), fanout[register]))
+    # DISTANCE
+    # Every copy stands within NEAR_UM of the centroid of its loads, or its
+    # name matches a row of the distance reasons.
+    far = []
+    used = set()
+    for row in rows:
+        if not row["distance_um"] or float(row["distance_um"]) <= NEAR_UM:
+            continue
+        reason = next((r for r in distance_reasons if fnmatch.fnmatchcase(row["copy"], r[0])), None)
+        if reason:
+            used.add(reason[0])
+            print("FAR  %-60s %7s um: %s" % (row["copy"], row["distance_um"], reason[1]))
+        else:
+            far.append(row)
+    print("Copies farther than %.0f um from their loads without a reason: %d" % (NEAR_UM, len(far)))
+    for row in far:
+        faults.append("%s stands %s um from its loads" % (row["copy"], row["distance_um"]))
+    for pattern, _ in distance_reasons:
+        if pattern not in used:
+            faults.append("%s names %s, which no copy farther than %.0f um matches" % (args.distance_reasons, pattern,
+                                                                                     NEAR_UM))
     for fault in faults:
         print("FAIL " + fault)
     failed = bool(over or faults)

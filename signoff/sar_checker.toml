@@ -2,15 +2,17 @@ include = "signoff/sar_checker.limits.toml"
 design = "$design_file"
 
 # A layout built in another work folder, or from a copy of the RTL, is
-# judged with -D design_file=... -D synth_dir=... -D flow_work=...
+# judged with -D design_file=... -D synth_dir=... -D flow_work=..., and the
+# placed layout's netlist alone with -D layout=3_place.
 [vars]
 design_file = "design.json"
 synth_dir = "build/synth/lanes4"
 flow_work = "build/flow"
+layout = "6_final"
 
 [files]
 synth = "$synth_dir/sar_checker.v"
-def = "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.def"
+def = "$flow_work/results/ihp-sg13g2/sar_checker/base/$layout.def"
 gds = "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.gds"
 
 [[macro]]
