@@ -358,6 +358,125 @@ from the RTL's tie cell to the chain's last flip-flop. From the start of
 placement repair on, the net between every port and its buffer is held
 whole, so that no load moves onto a port.
 
+Spare cells
+-----------
+
+Groups of spare cells are spread over the band and the two channels, so
+that a later change can be made in metal alone. Each group holds one cell of
+each kind below and three ``sg13g2_tielo`` cells beside them. The mix covers
+the small fixes that this design takes: a state bit or a register stage (the
+flip-flop), an enable, qualifier or decode term in control logic (NAND, NOR,
+AND, OR and the inverter), and an operand select or bypass in a datapath (the
+multiplexer). The buffer and the inverter are of drive 2, because an ECO
+wire to a spare can be 200 um long. The flip-flop is the design's own scan
+flip-flop with reset, so that it can take the place of any register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs
+     - Cells
+   * - flop
+     - ``sg13g2_sdfrbpq_1``
+     - 5
+     - 45
+   * - nand
+     - ``sg13g2_nand2_1``
+     - 2
+     - 45
+   * - nor
+     - ``sg13g2_nor2_1``
+     - 2
+     - 45
+   * - inv
+     - ``sg13g2_inv_2``
+     - 1
+     - 45
+   * - mux
+     - ``sg13g2_mux2_1``
+     - 3
+     - 45
+   * - and
+     - ``sg13g2_and2_1``
+     - 2
+     - 45
+   * - or
+     - ``sg13g2_or2_1``
+     - 2
+     - 45
+   * - buf
+     - ``sg13g2_buf_2``
+     - 1
+     - 45
+
+The 360 spare cells are 1.2% of the 29,725 cells of synthesis. With their
+135 tie cells they are left out of every cell count and of the utilization
+in this document, since they are added after global placement.
+
+``flow/spare_cells.tcl`` adds the groups at the end of the stages after
+global placement, once the chains are stitched, so that no spare flip-flop
+joins a chain. Every register is to have a group within 150 um in a straight
+line. The script takes the place on a row nearest each point of a 40 um grid
+over the core as a candidate, and gives a group to the candidate that reaches
+the most registers still without one, until every register has a group
+within 140 um. It then drops each group that no register needs. The 10 um
+in hand is for legalization and repair, which still move the cells. The
+rows already stop at the memories and their halos and leave the gaps empty,
+so every candidate lies in the band or in a channel, and a group in a channel
+joins its fence. The groups do not stand on a fixed pitch. In the spare-cell
+layout (run spares-0541285) there are 45 groups, 7 of them in the channels,
+and each stands 24 um to 260 um (138 um on average) from its nearest
+neighbour. The farthest register is 140.0 um from a group at placement and
+141.7 um in the final layout.
+
+The spares change the layout's timing a little, because the legalizer moves
+its neighbours to make room for them. The slack check of the sign-off
+command read the layouts of the same flow without the spares and with them
+(run spares-0541285).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ns)
+     - Without spares
+     - With spares
+   * - setup, slow corner
+     - 0.486
+     - 0.453
+   * - hold, fast corner
+     - 0.037
+     - 0.057
+
+A group's cells are named ``spare_<group>_<kind><index>`` and its tie cells
+``spare_<group>_tie<index>``, on nets ``spare_<group>_low<index>``. All
+inputs are tied low, the flip-flop's clock and reset included, so that it
+stays in reset and no clock tree reaches it, and every output is open. Each
+tie cell takes up to eight inputs, the library's fanout limit. The gates,
+the tie cells and the tie nets are dont_touch, so that no repair buffers,
+resizes or removes them. The flip-flops themselves are not, because the
+tree builder stops on a dont_touch flip-flop. The channel trees
+(``flow/clock_tree.tcl``) skip a register whose clock pin is tied.
+
+The spare check (``make spare-check``) reads the final DEF. It fails unless
+every group holds the whole mix in the cells above, every spare input is on
+a tie net of its own group that no other cell joins, every spare output is
+open, the groups are numbered without a gap, and every other scan flip-flop
+has a group within 150 um. It fails on a layout with one group removed.
+
+A metal-only ECO uses the spares through ``flow/eco_spares.tcl``, on the
+final database. A change file in ``eco/`` names the kind of spare for each
+change, the instance that it should stand near and the nets for its pins
+(``eco_spare buf near INSTANCE {A NET X NEW_NET}``), and moves other pins
+between nets (``eco_connect INSTANCE PIN NET``). The script takes the nearest
+free spare of that kind, one whose inputs still hang on its tie cells, moves
+its pins off the tie nets, and routes again only the nets that gained or
+lost a pin. It stops if the layout's cell count has changed.
+``make eco ECO_CHANGES=eco/NAME.tcl`` writes the result as the variant
+``eco_NAME`` beside the base layout, whose final report, DEF and GDS the
+flow then writes, and leaves the base layout as it is.
+
 Changes from the plan
 ---------------------
 

@@ -313,6 +313,33 @@ between its last ``clk`` flip-flop and its first ``axi_clk`` flip-flop. It is
 the only change of clock in any chain (``doc/floorplan.rst``, section Scan).
 In test mode ``trip`` is held high.
 
+Spare cells and ECOs
+--------------------
+
+The block holds 45 groups of spare cells for metal-only changes, 360 cells
+in all (45 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_and2_1``,
+``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 135 ``sg13g2_tielo`` cells that
+tie their inputs low. Every register has a group within 150 um
+(``doc/floorplan.rst``, section Spare cells). The cells are named
+``spare_*`` and stand in the netlist, the DEF and the GDS, but have no
+function. Their outputs are open, and the spare flip-flops have their clock
+tied, join no scan chain and are held in reset. They are left out of the
+cell counts above.
+
+A change is made by ``make eco ECO_CHANGES=eco/NAME.tcl``, which connects
+spares into the final database as the change file says, routes again only
+the nets that it touched, and writes the variant ``eco_NAME`` of the layout.
+``eco/NAME.toml`` judges that variant with the sign-off command, the base
+layout as its start, and fails if a cell was added, removed, resized or
+moved:
+
+    signoff run eco/NAME.toml -D variant=eco_NAME
+
+The script was run once on the spare-cell layout, with a change that
+connects one spare buffer into a net, and kept the base layers
+(``runs/spares.rst``).
+
 Antennas at the edge
 --------------------
 

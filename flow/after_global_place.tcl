@@ -3,3 +3,4 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir register_copies.tcl]
 source [file join $flow_dir scan_stitch.tcl]
+source [file join $flow_dir spare_cells.tcl]

@@ -102,9 +102,13 @@ foreach group [$block getGroups] {
   set channel_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set prefix clk_[$group getName]
 
+  # A spare flip-flop in the channel has its clock pin tied, and stays off
+  # the tree.
   set sinks {}
   foreach inst [$group getInsts] {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"] {
+      set driver [[[$inst findITerm [get_name $pin]] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
       lappend sinks [list [expr {double([lindex [$inst getLocation] 0]) / $dbu}] $pin]
     }
   }

@@ -71,8 +71,11 @@ if {$open_pins} { utl::error FLW 943 "$open_pins supply pins are unconnected." }
 with_output_to_variable found {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
+# Spare cells (spare_*) are tied and drive nothing, so their pins are left
+# out, and a heading that lists only spare pins is no gap.
 set heading ""
 set gaps {}
+set spare_headings {}
 foreach line [split $found "\n"] {
   if {[string trim $line] eq ""} continue
   if {![string match "  *" $line]} {
@@ -81,11 +84,19 @@ foreach line [split $found "\n"] {
     continue
   }
   set name [string trim $line]
+  if {[regexp {^spare_[0-9]+_} $name]} {
+    if {![dict exists $spare_headings $heading]} { dict set spare_headings $heading 1 }
+    continue
+  }
+  dict set spare_headings $heading 0
   set objects [get_pins -quiet $name]
   if {![llength $objects]} { set objects [get_ports -quiet $name] }
   if {![llength $objects] || ![llength [find_timing_paths -to $objects -path_delay max]]} {
     lappend gaps "unconstrained endpoint $name"
   }
+}
+dict for {heading spare_only} $spare_headings {
+  if {$spare_only} { set gaps [lsearch -all -inline -exact -not $gaps $heading] }
 }
 if {[llength $gaps]} {
   puts [join $gaps "\n"]

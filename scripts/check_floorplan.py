@@ -31,6 +31,7 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SOUTH_PIN_LAYERS = {"Metal2", "Metal4"}
 SIDE_PIN_LAYERS = {"Metal3"}
 SCAN_TWIN = {"sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2"}
+SPARE = re.compile(r"spare_\d+_")
 
 
 def read_lef(paths):
@@ -311,9 +312,10 @@ def main():
     # SCAN CHAINS
     # Every flip-flop is a scan flip-flop, and eight chains run from
     # scan_in[i] to scan_out[i], through buffers and inverters where repair
-    # put them and lockup latches where the clock changes.
+    # put them and lockup latches where the clock changes. Spare flip-flops
+    # join no chain.
     check.expect(not [n for n, m in masters.items() if m in SCAN_TWIN], "some flip-flops are not scan flip-flops")
-    flops = {n for n, m in masters.items() if m.startswith("sg13g2_sdf")}
+    flops = {n for n, m in masters.items() if m.startswith("sg13g2_sdf") and not SPARE.match(n)}
     def follow(net):
         """Scan data pins and ports reached from a net through buffers and inverters."""
         reached, inverted = [], 0

@@ -7,12 +7,12 @@ SIGNOFF_OUT ?= build/signoff/sar_checker
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check worst-paths views-check
+  topmetal2-check spare-check worst-paths views-check
 
 # Run with -k, so that every check reports, and with at most -j4, since each
 # timing session takes two threads.
 own-checks: clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check
+  topmetal2-check spare-check
 
 # ROUTED TIMING
 # One session for each mode and corner, as the sign-off command times them.
@@ -115,6 +115,12 @@ scan-check:
 	  || (grep -E "^(MISS|chain|trip|BENCH)" $(OWN_CHECKS)/scan/run.log || tail -5 $(OWN_CHECKS)/scan/run.log; false)
 	grep -E "^(chain|trip)" $(OWN_CHECKS)/scan/run.log
 	tail -1 $(OWN_CHECKS)/scan/run.log | grep -qx "BENCH PASS"
+
+# SPARE CELLS
+# Every group whole, its inputs on its own tie cells and its outputs open,
+# and a group within reach of every register.
+spare-check:
+	python3 scripts/check_spares.py $(FINAL_RESULTS)/6_final.def --lef $(FLOW_LEFS)
 
 # TOPMETAL2 SPACING
 # The self-test writes the rule's edge cases into build and must see each

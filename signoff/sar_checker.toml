@@ -2,18 +2,20 @@ include = "signoff/sar_checker.limits.toml"
 design = "$design_file"
 
 # A layout built in another work folder, or from a copy of the RTL, is
-# judged with -D design_file=... -D synth_dir=... -D flow_work=..., and the
-# placed layout's netlist alone with -D layout=3_place.
+# judged with -D design_file=... -D synth_dir=... -D flow_work=..., an ECO's
+# layout with -D variant=eco_NAME, and the placed layout's netlist alone
+# with -D layout=3_place.
 [vars]
 design_file = "design.json"
 synth_dir = "build/synth/lanes4"
 flow_work = "build/flow"
+variant = "base"
 layout = "6_final"
 
 [files]
 synth = "$synth_dir/sar_checker.v"
-def = "$flow_work/results/ihp-sg13g2/sar_checker/base/$layout.def"
-gds = "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.gds"
+def = "$flow_work/results/ihp-sg13g2/sar_checker/$variant/$layout.def"
+gds = "$flow_work/results/ihp-sg13g2/sar_checker/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -159,3 +161,10 @@ build = "python3 tests/faults/hold_chain_flop.py $flow_work/results/ihp-sg13g2/s
 command = "make scan-check FLOW_WORK=$flow_work OWN_CHECKS=build/faults/own"
 says = "BENCH FAIL: 1 of 9 checks"
 needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.v"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/remove_spare_group.py $flow_work/results/ihp-sg13g2/sar_checker/base/6_final.def 0"
+command = "make spare-check FLOW_WORK=$flow_work"
+says = "spare cell check: FAIL"
+needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.def"]
