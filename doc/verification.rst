@@ -1,7 +1,7 @@
 Verification
 ============
 
-We verify ``sar_checker`` against a bit-exact reference model and a
+``sar_checker`` is verified against a bit-exact reference model and a
 self-checking testbench, both written from :doc:`specification` and
 :doc:`interface` without reference to the RTL. The model computes both
 channels, the comparator and the block sums in integer arithmetic and writes
@@ -260,9 +260,9 @@ Surviving mutants
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic. Before the held-clock reset was added to the ``testmode`` run,
-the twelve runs caught 27 of 30 and all 20 in control logic. We worked out
-what each survivor changes at the ports, and applied each by hand to a copy of
-the RTL and ran all twelve runs on it.
+the twelve runs caught 27 of 30 and all 20 in control logic. For each
+survivor, the change at the ports was worked out, and the mutant was applied
+to a copy of the RTL and all twelve runs were made on it.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Exit criteria
 =============
 
-The block has four exit criteria. We show each of them on the release
+The block has four exit criteria. This record shows each of them on the release
 layout, built from the frozen RTL of 4c1d65a with the flow of commit 649b240
 and signed off in run signoff-649b240 (``runs/signoff_649b240.rst``). Every
 excerpt below was printed on that layout by the command given with it, and

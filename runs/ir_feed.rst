@@ -3,9 +3,9 @@ Supply feed from the top level (ir-feed-4c1d65a)
 
 The sign-off's static drop of 0.04% assumes that the top level feeds the
 block over its TopMetal1 straps. The layout flow's own analysis read more,
-so we looked at what that analysis assumed, stated the feed that the top
-level must provide, and solved the block's grid with sources only where that
-feed lands.
+so this record gives what that analysis assumed, states the feed that the
+top level must provide, and solves the block's grid with sources only where
+that feed lands.
 
 The run is ir-feed-4c1d65a, on the layout built from the flow of commit
 fef1fb2 and the RTL of 4c1d65a in ``build/flow_base`` and copied to
@@ -170,8 +170,8 @@ TopMetal1, in the Metal1 rails between via stacks:
      - 1.584%
      - 4.643%
 
-The grid change that does help is a closer strap pitch. We added a
-TopMetal1 strap of each net halfway between its straps (43 straps, 37.8 um
+The grid change that does help is a closer strap pitch. Run
+ir-feed-4c1d65a added a TopMetal1 strap of each net halfway between its straps (43 straps, 37.8 um
 between straps of one net) with the regular via stack on every rail that it
 crosses, to the analysis's copy of the database only, without routing
 again. The default activity then read 0.61% on ``VDD`` and 1.12% on ``VSS``
@@ -184,7 +184,7 @@ workload, which is what the sign-off judges, is 0.23% at worst without it.
 The block's share
 -----------------
 
-We give the block 1.0% of the 3% on each rail (12 mV) and the top level
+The block is given 1.0% of the 3% on each rail (12 mV) and the top level
 2.0% (24 mV), from its supply to the TopMetal2 landings at the block's
 current. The block reads 0.23% at worst on the workload with the flow's
 resistances and 0.89% with the default activity and the kit's. The block
@@ -216,8 +216,9 @@ Release layout: straps on a 37.8 um pitch (ir-feed-f4a8156)
 -----------------------------------------------------------
 
 The grid script now sets the strap pitch to 37.8 um (commit f4a8156), and
-the repair after hold repair of commit 3a37e7d followed. We ran ``make ir-feed
-IR_FEED_DIR=build/ir_feed_release`` once more on that layout, with the same
+the repair after hold repair of commit 3a37e7d followed. Run
+ir-feed-f4a8156 is ``make ir-feed IR_FEED_DIR=build/ir_feed_release`` on that
+layout, with the same
 stated feed. Each net now has 46 straps, and the feed lands on 552 ``VDD``
 and 528 ``VSS`` crossings (12 lines of each net). The workload's activity
 annotates all 131,741 pins.

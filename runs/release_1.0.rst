@@ -1,8 +1,8 @@
 Release 1.0 (1dfe2f6)
 =====================
 
-Release 1.0 is commit 1dfe2f6. We cloned it into an empty folder, with an
-empty build folder and HOME, and ran three commands in turn on eight
+Release 1.0 is commit 1dfe2f6. It was cloned into an empty folder, with an
+empty build folder and HOME, and three commands ran in turn on eight
 threads:
 
 .. code-block:: none
