@@ -11,9 +11,13 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2
 # LAYOUT
 # The stock flow runs on the layout tool in place of OpenROAD. Its tree
 # builder spends skew on data paths unless -max_skew bounds it, and builds a
-# latency set on a clock pin into the tree only with -latency_as_skew.
+# latency set on a clock pin into the tree only with -latency_as_skew. Its
+# hold repair also pads ends that already meet the margin unless given
+# -hold_missed_only. On the routed layout that padding took hundreds of
+# buffers, where a few dozen mend the ends under the margin.
 LAYOUT_VARIABLES = OPENROAD_EXE=$(LAYOUT_TOOL) \
-  CTS_TOOL_ARGS="-max_skew 0.3 -max_sink_slew 0.2 -latency_as_skew"
+  CTS_TOOL_ARGS="-max_skew 0.3 -max_sink_slew 0.2 -latency_as_skew" \
+  ROUTED_HOLD_TOOL_ARGS="-hold_missed_only"
 
 # $(1) database, $(2) DEF
 layout_write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_TOOL) -exit -no_init flow/write_def.tcl
