@@ -26,6 +26,9 @@ export ADDITIONAL_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/$(mem
 export ADDITIONAL_FAST_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/$(memory)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/$(memory)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+# Wire estimates and extraction take the technology LEF's via resistance,
+# and estimates the sign-off's capacitance factor at each corner.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # FLOORPLAN
 # Standard cells, scan flip-flops counted, plus macros over the core.
@@ -74,6 +77,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # stage's legalizations keep repair buffers in their fences.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+# Hold is repaired once more on the extracted layout, to the same margin.
+# The stock flow drops HOLD_SLACK_MARGIN before detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # FINISH
 # Decap cells break the kit's Metal1 rule M1.b, so only plain fill is used.
