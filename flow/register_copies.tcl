@@ -1,12 +1,15 @@
 # REGISTER COPIES FROM PLACED TIMING
 # Global placement puts a register between its data source and the centroid
-# of all its loads, so a register with loads in distant places, or a copy
-# whose loads the RTL chose by bit rather than by place, ends up far from
-# some of them. Here the loads of each group of equal registers are parted
-# by location, one part to each copy, and each copy is moved onto its part.
-# A register on a critical path whose loads lie in two distant places gets
-# one more copy. Timing is read in functional mode at the slow corner, with
-# the flow's constraints and the placement's parasitics.
+# of all its loads, so a copy that the RTL made for a share of the loads can
+# end up far from them. Each such copy is moved onto its own loads, and a
+# register on a critical path whose loads lie in two distant places gets one
+# more copy. Timing is read in functional mode at the slow corner, with the
+# flow's constraints and the placement's parasitics.
+#
+# Loads never pass from one RTL copy to another: copies without a common
+# start state are different registers to the equivalence checks, and moving
+# loads between them made the next states of 342 registers differ from the
+# RTL in the sign-off's rtl check.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
@@ -113,79 +116,6 @@ proc unbuffer {insts} {
   return [llength $buffers]
 }
 
-# Registers are equal when their data inputs are the same function of the
-# same nets: synthesis gives each copy a cone of its own, so the cones are
-# compared gate by gate up to a few levels, and a net that a register, a
-# port, a macro or a tie cell drives ends the comparison.
-proc cone {net depth} {
-  if {$net eq "NULL"} { return - }
-  if {[info exists ::cone_memo($net,$depth)]} { return $::cone_memo($net,$depth) }
-  set ::cone_memo($net,$depth) [cone_of $net $depth]
-}
-
-proc cone_of {net depth} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $depth == 0} { return [$net getName] }
-  set gate [$driver getInst]
-  set master [$gate getMaster]
-  if {[string match sg13g2_tie* [$master getName]]} { return [$master getName] }
-  if {[$master getType] eq "BLOCK" || [regexp {^sg13g2_(s?df|dll|slgcp|lgcp)} [$master getName]]} {
-    return [$net getName]
-  }
-  if {[string match sg13g2_buf_* [$master getName]]} {
-    return [cone [[$gate findITerm A] getNet] $depth]
-  }
-
-  # Repair drives long wires through inverter pairs, which count as buffers.
-  if {[string match sg13g2_inv_* [$master getName]]} {
-    set inner [cone [[$gate findITerm A] getNet] $depth]
-    if {[lindex $inner 0] eq "sg13g2_inv"} { return [lindex $inner 3] }
-    return [list sg13g2_inv Y A $inner]
-  }
-  set inputs {}
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] [cone [$iterm getNet] [expr {$depth - 1}]] }
-  }
-  list [regsub {_[0-9]+$} [$master getName] {}] [[$driver getMTerm] getName] {*}$inputs
-}
-
-# A register that holds its value through gates of its own reads its own
-# output, which is the same for every copy.
-proc own_output {tree name} {
-  if {$tree eq $name} { return own }
-  if {[llength $tree] < 3} { return $tree }
-  set result [lrange $tree 0 1]
-  foreach {pin input} [lrange $tree 2 end] {
-    lappend result $pin [own_output $input $name]
-  }
-  return $result
-}
-
-proc signature {inst} {
-  set q [[$inst findITerm Q] getNet]
-  set d [[$inst findITerm D] getNet]
-  set driver [$d getFirstOutput]
-
-  # A register that holds its value through a multiplexer from its own
-  # output compares the multiplexer's other inputs.
-  if {$driver ne "NULL" && [string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} {
-    set mux [$driver getInst]
-    set data enabled
-    foreach pin {A0 A1 S} {
-      set net [[$mux findITerm $pin] getNet]
-      lappend data $pin [expr {$net eq $q ? "own" : [cone $net 10]}]
-    }
-  } else {
-    set data [own_output [cone $d 10] [$q getName]]
-  }
-  set pins {}
-  foreach pin {CLK RESET_B SCE} {
-    set iterm [$inst findITerm $pin]
-    lappend pins [expr {$iterm eq "NULL" ? "-" : [cone [$iterm getNet] 10]}]
-  }
-  list [regsub {_[0-9]+$} [[$inst getMaster] getName] {}] $data {*}$pins
-}
-
 # A memory's read data is captured at its pin edge by a register that nothing
 # else drives, and the pin's capacitance limit leaves no wire for a second one.
 proc capture_register {inst} {
@@ -216,6 +146,22 @@ proc load_point {iterm} {
     if {[llength $sinks]} { set point [centroid [lmap sink $sinks { centre $sink }]] }
   }
   set ::load_points($iterm) $point
+}
+
+# The point that a copy takes: the centroid of its loads, each inverter or
+# buffer weighing as many loads as it drives.
+proc loads_centroid {loads} {
+  set x 0.0
+  set y 0.0
+  set total 0
+  foreach iterm $loads {
+    set weight [load_weight $iterm]
+    lassign [load_point $iterm] load_x load_y
+    set x [expr {$x + $weight * $load_x}]
+    set y [expr {$y + $weight * $load_y}]
+    incr total $weight
+  }
+  list [expr {round($x / $total)}] [expr {round($y / $total)}]
 }
 
 proc move_inverters {loads} {
@@ -385,11 +331,6 @@ proc new_copy {inst number} {
   return $copy
 }
 
-proc mean_distance {inst loads} {
-  if {![llength $loads]} { return 0 }
-  distance [inst_centre $inst] [centroid [lmap iterm $loads { centre $iterm }]]
-}
-
 # REGISTERS
 set registers {}
 foreach inst [$block getInsts] {
@@ -405,17 +346,10 @@ set slacks {}
 foreach inst $registers {
   dict set slacks $inst [worst_slack_of $inst]
 }
-set groups {}
-# Only copies of one RTL register are parted: the name without its copy
-# number and indices must agree too.
 proc rtl_register {inst} {
   regsub -all {\\?\[[^]]*\]} [lindex [split [$inst getName] $] 0] {} name
   regsub {_copy[0-9]*$} [string map {\\ {}} $name] {} name
   return $name
-}
-
-foreach inst $registers {
-  dict lappend groups [list [rtl_register $inst] {*}[signature $inst]] $inst
 }
 
 # Figures before any change, for the record.
@@ -423,68 +357,57 @@ source [file join [file dirname [file normalize [info script]]] copy_figures.tcl
 set record {}
 
 # COPIES OF THE RTL
-# Groups that hold a register named as a copy are parted by location. Loads
-# beyond 32 a copy bring new copies.
+# A register named as a copy, and the register whose name its copies
+# share, moves onto the centroid of its own loads. One whose loads weigh
+# more than 32 is parted by location with new copies.
+set copy_names {}
+foreach inst $registers {
+  if {[string match *_copy* [$inst getName]]} { dict set copy_names [rtl_register $inst] 1 }
+}
 set actions {}
 set unbuffered 0
 set moved 0
 set added 0
-dict for {key members} $groups {
-  if {[llength $members] < 2} continue
-  if {![llength [lsearch -all -inline -glob [lmap inst $members { $inst getName }] *_copy*]]} continue
-  set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
-  foreach inst $members {
-    dict set record [$inst getName] [copy_figures $inst]
-  }
-  incr unbuffered [unbuffer $members]
-  set loads {}
-  foreach inst $members {
-    lappend loads {*}[movable_loads $inst]
-  }
+foreach inst $registers {
+  if {![dict exists $copy_names [rtl_register $inst]]} continue
+  if {![llength [buffered_loads $inst]]} continue
+  dict set record [$inst getName] [copy_figures $inst]
+  incr unbuffered [unbuffer [list $inst]]
+  set loads [movable_loads $inst]
   set weight [tcl::mathop::+ {*}[lmap iterm $loads { load_weight $iterm }]]
-  set count [expr {max([llength $members], int(ceil(double($weight) / $load_limit)))}]
-  # Wider parts, then more copies, where loads of uneven weight do not fit.
-  set capacity [expr {max(min($load_limit, int(ceil(1.25 * $weight / $count))),
-    [tcl::mathfunc::max {*}[lmap iterm $loads { load_weight $iterm }]])}]
-  while {![llength [set parts [part_loads $loads $count $capacity]]]} {
-    if {$capacity < $load_limit} { incr capacity } else { incr count }
+  set count [expr {int(ceil(double($weight) / $load_limit))}]
+  set parts [list $loads]
+  if {$count > 1} {
+    set capacity [expr {max(min($load_limit, int(ceil(1.25 * $weight / $count))),
+      [tcl::mathfunc::max {*}[lmap iterm $loads { load_weight $iterm }]])}]
+    while {![llength [set parts [part_loads $loads $count $capacity]]]} {
+      if {$capacity < $load_limit} { incr capacity } else { incr count }
+    }
   }
-  set original [lindex $members 0]
-  for {set number 1} {[llength $members] < $count} {incr number} {
-    set copy [new_copy $original $number]
+  set members [list $inst]
+  for {set number 1} {$number < [llength $parts]} {incr number} {
+    set copy [new_copy $inst $number]
     lappend members $copy
     dict set record [$copy getName] [list 0 - -]
-    lappend actions [list added [$original getName] $copy "load count"]
+    lappend actions [list added [$inst getName] $copy "load count"]
     incr added
   }
 
-  # Each part goes to the copy nearest its centroid, the largest parts first.
-  set free $members
-  foreach part [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts] {
-    set target [centroid [lmap iterm $part { load_point $iterm }]]
-    set best ""
-    foreach inst $free {
-      set gap [distance [inst_centre $inst] $target]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $inst
-        set best_gap $gap
-      }
-    }
-    set free [lsearch -all -inline -not -exact $free $best]
-    set q [[$best findITerm Q] getNet]
+  # The largest part stays with the register, the others go to the new copies.
+  set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+  foreach member $members part $parts {
+    set q [[$member findITerm Q] getNet]
     foreach iterm $part {
       if {[$iterm getNet] ne $q} {
         $iterm disconnect
         $iterm connect $q
       }
     }
-    move_onto $best $target
+    move_onto $member [loads_centroid $part]
     move_inverters $part
-    if {[lsearch -exact -index 2 $actions $best] < 0} {
-      lappend actions [list moved [$original getName] $best "RTL copy"]
-    }
-    incr moved
   }
+  lappend actions [list moved [$inst getName] $inst "RTL copy"]
+  incr moved
 }
 
 # COPIES FOR TIMING
@@ -498,8 +421,8 @@ foreach inst $registers {
   set loads [buffered_loads $inst]
   if {[llength $loads] < 2} continue
   lassign [split_loads $loads 2] near far
-  set near_centre [centroid [lmap iterm $near { load_point $iterm }]]
-  set far_centre [centroid [lmap iterm $far { load_point $iterm }]]
+  set near_centre [loads_centroid $near]
+  set far_centre [loads_centroid $far]
   if {[distance $near_centre $far_centre] <= $near_limit} continue
   if {[distance [inst_centre $inst] $far_centre] < [distance [inst_centre $inst] $near_centre]} {
     lassign [list $far $near $far_centre $near_centre] near far near_centre far_centre
@@ -507,11 +430,10 @@ foreach inst $registers {
   dict set record [$inst getName] [copy_figures $inst]
   incr unbuffered [unbuffer [list $inst]]
   lassign [split_loads [movable_loads $inst] 2] near far
-  if {[distance [inst_centre $inst] [centroid [lmap iterm $far { load_point $iterm }]]] <
-      [distance [inst_centre $inst] [centroid [lmap iterm $near { load_point $iterm }]]]} {
+  if {[distance [inst_centre $inst] [loads_centroid $far]] < [distance [inst_centre $inst] [loads_centroid $near]]} {
     lassign [list $far $near] near far
   }
-  set far_centre [centroid [lmap iterm $far { load_point $iterm }]]
+  set far_centre [loads_centroid $far]
   set copy [new_copy $inst 1]
   set q [[$copy findITerm Q] getNet]
   foreach iterm $far {
