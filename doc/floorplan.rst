@@ -186,7 +186,7 @@ through each end of the stack.
 
 A gap runs its nets on Metal2 and Metal4 at a pitch of 0.48 um, and half of
 the tracks are held back for detailed routing, which gives 2.08 nets a
-micron. Global routing itself holds back 65% of Metal2 and 15% of Metal4. The north row of the release layout has 1689.60 - 2 x 784.48 = 120.64 um of gaps.
+micron. The north row of the release layout has 1689.60 - 2 x 784.48 = 120.64 um of gaps.
 
 .. list-table::
    :header-rows: 1
@@ -215,18 +215,42 @@ micron. Global routing itself holds back 65% of Metal2 and 15% of Metal4. The no
 The spare 15.2 um goes to the middle gap, because the capture registers'
 nets leave mostly towards the lanes in the middle of the band. The crossing
 counts were taken from the global routes at y = 990 um of the first layout
-of this floorplan (run fp-redesign-53), and were not taken again. They exceed the
-budget by 12% in all, since repair splits some write data nets and the scan
-chains enter each channel once per chain.
+of this floorplan (run fp-redesign-53). They exceed the budget by 12% in all,
+since repair splits some write data nets and the scan chains enter each
+channel once per chain.
+
+The budget counts each channel net once and splits it evenly between the
+ends of its stack. The routes cross more often than that. Write data nets
+reach both outer memories or both memories of a stack, and the channels'
+clock and scan nets and their repair buffers add more. On run grt-cuts2 the
+gaps carried 61, 165 and 56 nets, 282 in all, against the budget's 220.
+Once the gaps route at their own Metal2 reserve (below), the router chooses
+the middle gap freely, and on run grt-funnel24-cuts3 they carried 46, 203
+and 28 nets. We keep the widths. At 2.08 nets a micron the 277 crossings
+would need 133 um, more than the north row has, but global routing holds back
+only 15% of Metal2 and Metal4 in a gap, which leaves 24 tracks in each 7.2 um
+gcell column. The middle gap then offers about 224 tracks for its 203 nets,
+and each end gap about 85.
 
 The gaps carry wires only, so their rows are removed. Rows there would draw
 Metal1 rails, and the grid would drop a via stack from every TopMetal1 strap
-onto each rail, which closes Metal2 to Metal5 under the strap along the whole
-gap. Global routing overflowed on 1615 gcell edges while the outer memories'
+onto each rail, which closes tracks of Metal2 and Metal4 under the strap
+along the whole gap. Global routing overflowed on 1615 gcell edges while the outer memories'
 tie cells stood outside the fences, on 69 once they were inside (59 of them
 in the middle gap, under its strap pair), and on 11 once the rows were
 removed. Five of those lie where the middle gap opens into the band, just
 below the inner memories, and six are spread over the band.
+
+Below each north gap the rows are removed as well, in a funnel that lets the
+gap's nets spread out before they meet the cells. It spans the gap's own
+width over the inner memories' halo and capture rows (four rows, down to
+y 914.76 um), and 24 um more on each side over the next four rows (down to
+y 899.64 um). The router keeps its 65% Metal2 reserve only in gcells that
+hold a row, since the reserve is there for the cells' pin access. In the
+gaps and funnels Metal2 is held back by 15%, as Metal4 is. Before these two
+changes the middle gap was one track short in nearly every gcell column,
+and global routing ended the stage with 123 tracks of overflow on 122 gcell
+edges. The record is ``runs/global_route_overflow.rst``.
 
 The south row has one gap, between ``u_prod0`` and ``u_wlim``, of 116.48 um.
 It carries the 135 south pins and nothing else (64.8 um needed). The floorplan
@@ -289,6 +313,16 @@ read 4.7% on ``VSS``, almost all of it in the Metal1 rails between via
 stacks. Halving the pitch brought that under 1.2%, for twice the via stacks
 through Metal2 to Metal5. ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
 Signals route on Metal2 to Metal5, and no TopMetal2 is drawn.
+
+Each via stack is three cuts wide (1.02 um on Metal2 and Metal4), in the
+middle of its strap, and closes three or four vertical tracks at its rail.
+Stacks as wide as the strap closed Metal2 and Metal4 under the whole strap
+at every rail. At the 37.8 um pitch that left 5 to 8 of the 17 vertical
+tracks of a gcell under each strap, and global routing overflowed by 180
+tracks, most of them at and in the middle gap
+(``runs/global_route_overflow.rst``). Each stack still closes a few Metal3
+and Metal5 tracks at its rail, so a strap pair offers 19 or 20 horizontal
+tracks a gcell where the band elsewhere offers 22.
 
 A memory's supply pins are Metal4 bars across its pin edge, ``VDD!`` in the
 band next to the pins, ``VDDARRAY!`` in the far band and ``VSS!`` over both.

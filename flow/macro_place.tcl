@@ -124,6 +124,16 @@ dict for {gap nets} $gap_nets {
 }
 set west_x [snap [expr {$core_x0 + [dict get $gap_width west]}] $site_width]
 set east_x [snap [expr {$west_x + $macro_width + [dict get $gap_width middle]}] $site_width]
+
+# The router's gcells are 15 Metal2 pitches square from the die origin. The
+# east stack's west edge goes back to a gcell edge, so that the middle gap
+# holds whole gcell columns: a column that a macro covered in part gave the
+# router 7 of a free column's 24 vertical tracks, and overflowed.
+set gcell [expr {15.0 * [[[ord::get_db_tech] findLayer Metal2] getPitch] / $dbu}]
+set east_x [expr {floor($east_x / $gcell + 1e-6) * $gcell}]
+if {$east_x - $west_x - $macro_width < [dict get $gap_nets middle] / $nets_per_um} {
+  utl::error FLW 909 "The middle gap on the gcell grid is narrower than its nets need."
+}
 puts [format "Macros: north gaps west %.1f, middle %.1f, east %.1f um" \
   [expr {$west_x - $core_x0}] [expr {$east_x - $west_x - $macro_width}] [expr {$core_x1 - $east_x - $macro_width}]]
 

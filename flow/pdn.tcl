@@ -90,7 +90,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Supply: $added TopMetal1 straps added over the column macros."
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# The via stacks from the rails are three cuts wide, so that Metal2 and
+# Metal4 stay open under the rest of each strap. Stacks as wide as the strap
+# closed both layers there at every rail, and global routing overflowed where
+# the middle gap between the north stacks opens into the band. Two cuts route
+# no better and have half again the via resistance.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 
 # MEMORY GRIDS
 # The memories' supply pins lie on Metal4 across the pin edge. On an upright

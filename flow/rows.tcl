@@ -41,6 +41,27 @@ for {set index 1} {$index < [llength $south]} {incr index} {
   if {$east_start > $west_end} { lappend gaps [list $west_end [$core yMin] $east_start $south_top] }
 }
 
+# FUNNELS
+# Below each north gap the band gives up its rows as well, so that the gap's
+# nets spread out on free Metal2 and Metal3 before they meet the cells and
+# their Metal2 reserve. Over the gap's own width the funnel reaches down past
+# the inner memories' halo and capture rows (four rows), and for four rows
+# below those it is 24 um wider on each side. At 15 um its east edge stood
+# under the TopMetal1 strap pair at x 897.5 to 909.5 um, whose via stacks
+# close Metal3 and Metal5 tracks at every rail, and the nets that turn east
+# overflowed there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neck_bottom [expr {$north_bottom - 4 * $row_height}]
+set funnel_bottom [expr {$neck_bottom - 4 * $row_height}]
+set funnel_margin [expr {24 * [$block getDefUnits]}]
+foreach gap $gaps {
+  lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
+  if {$gap_y0 != $north_bottom} continue
+  lappend gaps [list $gap_x0 $neck_bottom $gap_x1 $north_bottom]
+  lappend gaps [list [expr {max([$core xMin], $gap_x0 - $funnel_margin)}] $funnel_bottom \
+    [expr {min([$core xMax], $gap_x1 + $funnel_margin)}] $neck_bottom]
+}
+
 set removed 0
 foreach gap $gaps {
   lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
@@ -70,4 +91,4 @@ foreach gap $gaps {
     incr removed
   }
 }
-puts "Rows: [llength $gaps] gaps cleared, $removed rows cut."
+puts "Rows: [llength $gaps] gaps and funnels cleared, $removed rows cut."

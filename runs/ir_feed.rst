@@ -261,3 +261,74 @@ layout (225.9 mW against 173.5 mW), from the cells that the slew bound and
 the repairs added, and is still the bound of the block's current: 188 mA on
 each rail. The sign-off's own ``ir`` check, with the feed over the whole
 straps, read 0.034% (``VDD``) and 0.026% (``VSS``) on this layout.
+
+Two-cut via stacks (ir-feed-cuts2)
+----------------------------------
+
+The grid's via stacks from the rails to the straps are now two cuts wide in
+place of ten (``runs/global_route_overflow.rst``). We ran ``make ir-feed
+IR_FEED_DIR=build/ir_feed_cols2`` with ``FLOW_WORK`` on that layout (run
+grt-cuts2), with the same stated feed, and once more on the layout of
+0541285 before the change (ir-feed-base-0541285, which repeats the figures
+of ir-feed-f4a8156 exactly).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ir-feed-base-0541285
+     - ir-feed-cuts2
+   * - workload, flow resistances
+     - 23.12 mW, 0.221% / 0.079%
+     - 22.82 mW, 0.172% / 0.112%
+   * - workload, kit resistances
+     - 0.034% / 0.026%
+     - 0.076% / 0.071%
+   * - default activity, flow resistances
+     - 225.9 mW, 1.733% / 1.381%
+     - 207.0 mW, 1.342% / 1.470%
+   * - default activity, kit resistances
+     - 0.568% / 0.605%
+     - 2.029% / 1.788%
+
+Figures are ``VDD`` / ``VSS``. The workload stays within the block's share
+of 1.0%, and the check passes. The flow's resistances give a via cut 2 ohm,
+so the stacks hardly count there. The kit gives it 20 ohm, so a two-cut
+stack of four via layers has about 40 ohm, and the default activity with the
+kit's resistances now reads 2.0% on ``VDD``, over the block's share, though
+under the 3% limit. Its worst pins lie in the rows between straps in the
+middle of the band (1003.6, 631.6 and 740.4, 642.3).
+
+Three-cut via stacks (ir-feed-funnel24-cuts3)
+---------------------------------------------
+
+Once the middle gap's shortage was cured by the funnels and the Metal2
+reserve by rows (``runs/global_route_overflow.rst``), the via stacks went to
+three cuts. ``make -j4 ir-feed IR_FEED_DIR=build/ir_feed_funnel3`` was run on
+that layout (run grt-funnel24-cuts3) with the same stated feed, and
+``IR_FEED_DIR=build/ir_feed_funnel`` on the two-cut layout before it
+(grt-funnel15-cuts2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ir-feed-funnel15-cuts2
+     - ir-feed-funnel24-cuts3
+   * - workload, flow resistances
+     - 22.52 mW, 0.169% / 0.116%
+     - 23.25 mW, 0.189% / 0.486%
+   * - workload, kit resistances
+     - 0.080% / 0.077%
+     - 0.069% / 0.087%
+   * - default activity, flow resistances
+     - 206.8 mW, 1.204% / 1.183%
+     - 229.4 mW, 1.864% / 1.196%
+   * - default activity, kit resistances
+     - 1.370% / 1.476%
+     - 1.116% / 1.136%
+
+Figures are ``VDD`` / ``VSS``, and both runs pass. The default activity with
+the kit's resistances reads 1.1% with three cuts, against 1.4% to 2.0% on the
+two-cut layouts, which differ from each other by about as much. Its worst
+pins lie in the band at (118.6, 601.0) and (121.4, 597.2).

@@ -29,3 +29,34 @@ signoff-649b240,2026-12-26,649b240 (flow of 3a37e7d),GDS and sign-off,0.4863,0,0
 ir-feed-f4a8156,2026-12-26,649b240 (flow of 3a37e7d),GDS and feed analysis,,,,,,,,stated feed on the 37.8 um straps: workload 0.22%/0.08%; default activity 225.9 mW 1.73%/1.38% (flow resistances)
 views-649b240,2026-12-26,649b240 (flow of 3a37e7d),views,,,,,,,,make views-check: LEF PASS; Liberty within 0.5% at slow typ fast; SDC within 0.3 ps
 release-1dfe2f6,2026-12-26,1dfe2f6 (clean checkout),GDS and sign-off,0.4863,0,0.0367,,0,564741,38697,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check; --release: SIGNOFF PASS 31 checks; views-check PASS (runs/release_1.0.rst)
+route-0541285,2026-12-26,0541285,GDS,0.552,0,0.063,189 tracks on 154 edges,0,564741,38697,rebuilt for comparison: the figures of route-3a37e7d; memory write inputs 0.067 to 0.114 ns at fast in the flow's report (runs/memory_hold.rst)
+signoff-slack-0541285,2026-12-26,0541285,GDS and sign-off slack,0.4863,0,0.0367,,,,,--only slack; u_eig_b1 A_DIN[20]; the loss from the flow's report is the via resistance and the fast corner's capacitance factor
+hold-rc,2026-12-26,working tree after 0541285,GDS and sign-off slack,0.486,0,0.0511,299 tracks on 219 edges,0,,,LEF via resistance and capacitance by corner in the estimates; no routed hold repair; u_mat_a0 write data 0.051 ns
+hold-rc-routed-padded,2026-12-26,working tree after 0541285,GDS and sign-off slack,0.4861,0,0.1089,299 tracks on 219 edges,0,,,routed hold repair that also pads ends which meet the margin: 941 hold buffers and 176 cells resized
+hold-trial-fast-only,2026-12-26,working tree after 0541285,GDS and sign-off slack,0.5489,0,0.0933,1375 tracks on 399 edges,0,,,capacitance factor at the fast corner alone; FAIL electrical slew u_eig_b0 A_ADDR[6] 0.794 ns; with design rules repaired on the routed layout PASS 0.5446/0.0933 at 572231 um2
+hold-trial-via-only,2026-12-26,working tree after 0541285,GDS and sign-off slack,0.5342,0,0.0960,1494 tracks on 494 edges,0,,,no capacitance factor in the estimates; FAIL electrical slew u_eig_b0 A_DIN[28] 0.672 ns; with design rules repaired on the routed layout PASS 0.5270/0.0960 at 570727 um2
+route-hold,2026-12-26,working tree after 0541285,GDS,0.412,0,0.101,299 tracks on 219 edges,0,578050,39287,flow's report on the extraction at the sign-off's corner capacitance; routed hold repair: 30 buffers and 17 cells resized on 92 nets; memory write inputs 0.101 to 0.132 ns
+signoff-hold,2026-12-26,working tree after 0541285,GDS and sign-off slack,0.4860,0,0.0950,,0,578050,39287,--only slack and electrical PASS; routing antenna clocks parasitics PASS; own checks equivalence and --early PASS; memory write inputs 0.095 to 0.125 ns (runs/memory_hold.rst)
+grt-base-0541285,2026-12-26,0541285,GDS,0.552,0,0.063,180 tracks on 156 edges,0,,,make finish from an empty build/flow; 113 tracks inside the middle gap; 39 at its mouth and 28 in the band under the straps (runs/global_route_overflow.rst)
+ir-feed-base-0541285,2026-12-26,0541285,GDS and feed analysis,,,,,,,,make ir-feed: workload 0.221%/0.079%; default activity 225.9 mW 1.733%/1.381% (flow resistances) and 0.568%/0.605% (kit)
+grt-cuts3,2026-12-26,working tree on 0541285,GDS,0.500,0,0.025,113 tracks on 108 edges,0,,,rail via stacks 1 x 3 cuts; 97 tracks inside the middle gap; not used
+grt-cuts2,2026-12-26,working tree on 0541285,GDS,0.444,0,0.052,11 tracks on 10 edges,0,,,rail via stacks 1 x 2 cuts; 7 tracks inside the middle gap; 123 tracks on 122 edges after the stage's last repair
+grt-gap-region,2026-12-26,working tree on 0541285,global route,,,,175 tracks on 117 edges,,,,separate global route of grt-cuts2's 4_cts.odb with a Metal2 region adjustment of 0.15 over the middle gap; not used
+grt-metal2-060,2026-12-26,working tree on 0541285,global route,,,,24 tracks on 24 edges,,,,separate global route of grt-cuts2's 4_cts.odb with the Metal2 layer adjustment at 0.60; not used
+ir-feed-cuts2,2026-12-26,working tree on 0541285,GDS and feed analysis,,,,,,,,make ir-feed on grt-cuts2: PASS; workload 0.172%/0.112%; default activity 207.0 mW 1.342%/1.470% (flow resistances) and 2.029%/1.788% (kit)
+so-ir-base-0541285,2026-12-26,0541285,sign-off ir and power,,,,,,,,signoff --only ir power on grt-base-0541285: PASS; 23.04 mW; 0.034%/0.026%
+so-ir-cuts2,2026-12-26,working tree on 0541285,sign-off ir and power,,,,,,,,signoff --only ir power on grt-cuts2: PASS; 22.74 mW; 0.075%/0.070%
+grt-funnel15-cuts2,2026-12-26,working tree on 0541285,GDS,0.509,0,0.058,12 tracks on 8 edges,0,,,Metal2 reserve only in gcells with rows; funnels below the north gaps 15 um wider; 15 tracks on 14 edges after the stage's last repair; none in a gap (runs/global_route_overflow.rst)
+ir-feed-funnel15-cuts2,2026-12-26,working tree on 0541285,GDS and feed analysis,,,,,,,,make ir-feed on grt-funnel15-cuts2: PASS; workload 0.169%/0.116%; default activity 206.8 mW 1.204%/1.183% (flow resistances) and 1.370%/1.476% (kit)
+grt-funnel15-cuts3,2026-12-26,working tree on 0541285,GDS,0.153,0,0.042,14 tracks on 13 edges,0,,,as grt-funnel15-cuts2 with three-cut stacks; 562 tracks on 502 edges after the stage's last repair (repair split channel nets); not used
+grt-funnel24-cuts2,2026-12-26,working tree on 0541285,GDS,0.571,0,0.071,16 tracks on 14 edges,0,,,funnels 24 um wider; two-cut stacks; 8 tracks on 8 edges after the stage's last repair; not used
+grt-funnel24-cuts3,2026-12-26,working tree on 0541285,GDS,0.599,0,0.053,9 tracks on 9 edges,0,,,chosen: funnels 24 um wider; three-cut stacks; 8 tracks on 8 edges after the stage's last repair; none in a gap; make flow-check FAIL (chain 3 ends on u_axi_reset.stage1_n); outline-check PASS
+grt-channel-ends,2026-12-26,working tree on 0541285,GDS,0.556,0,0.010,6 tracks on 4 edges,0,,,as grt-funnel24-cuts3 and channel rows removed 24 um from each channel end; 4 tracks on 3 edges after the last repair; hold into u_eig_b0 mask pins; not used
+grt-neck-halo,2026-12-26,working tree on 0541285,floorplan,,,,,,,,as grt-channel-ends with the funnel neck 5 um wider on each side; stopped at capture placement: no room for u_mat_a1.dout_q[63] (FLW-0962); not used
+grt-reserve-share,2026-12-26,working tree on 0541285,GDS,0.586,0,0.053,8 tracks on 8 edges,0,,,as grt-funnel24-cuts3 with the Metal2 reserve in proportion to the rows' share of a gcell; 9 tracks on 9 edges after the last repair; not used
+grt-channel-ends-share,2026-12-26,working tree on 0541285,GDS,0.544,0,-0.003,7 tracks on 7 edges,0,,,as grt-channel-ends with the Metal2 reserve in proportion to the rows' share of a gcell; 3 tracks on 3 edges after the last repair; hold -0.010 ns slow and -0.003 ns fast; not used
+grt-funnel38,2026-12-26,working tree on 0541285,GDS,0.563,0,0.024,7 tracks on 7 edges,0,,,as grt-reserve-share with funnels 37.8 um wider and six rows deep; 9 tracks on 9 edges after the last repair; not used
+grt-gap-budget,2026-12-26,working tree on 0541285,GDS,0.443,0,0.055,13 tracks on 13 edges,0,,,as grt-funnel24-cuts3 with the gap budget at 2.66 nets a micron (gaps 20.6/79.0/21.0 um); 22 tracks on 22 edges after the last repair; not used
+grt-stitch-trial,2026-12-26,working tree on 0541285,GDS,0.655,0,0.047,6 tracks on 5 edges,0,,,as grt-funnel24-cuts3 with a trial scan stitch whose first-stage test follows a port buffer; flow-check PASS; 5 tracks on 5 edges after the last repair; stitch not changed
+ir-feed-funnel24-cuts3,2026-12-26,working tree on 0541285,GDS and feed analysis,,,,,,,,make ir-feed on grt-funnel24-cuts3: PASS; workload 0.189%/0.486%; default activity 229.4 mW 1.864%/1.196% (flow resistances) and 1.116%/1.136% (kit)
+so-ir-funnel24-cuts3,2026-12-26,working tree on 0541285,sign-off ir and power,,,,,,,,signoff --only ir power on grt-funnel24-cuts3: PASS; 23.17 mW; 0.069%/0.086%
