@@ -95,14 +95,21 @@ proc walk {strip} {
   lmap flop $order { lindex $flop 0 }
 }
 
-# A synchronizer's first stage samples a reset port or a constant; a chain
-# must not end there, or the stage would drive a port.
+# A synchronizer's first stage samples a reset port, through the port's
+# buffer or not, or a constant; a chain must not end there, or the stage
+# would drive a port.
 proc first_stage {inst} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} { return 0 }
   foreach bterm [$net getBTerms] { return 1 }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    if {![$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 1 }
+    if {[string match sg13g2_buf* $master]} {
+      set input [[[$iterm getInst] findITerm A] getNet]
+      if {$input ne "NULL" && [llength [$input getBTerms]]} { return 1 }
+    }
   }
   return 0
 }
