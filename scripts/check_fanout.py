@@ -108,6 +108,27 @@ def read_reasons(path):
     return reasons
 
 
+def read_placed_record(path):
+    """Reasons for the copy sets that the layout's copy stage made, from its record."""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        sys.exit("fanout: %s" % error)
+    if rows and not {"action", "cause", "register"} <= set(rows[0]):
+        sys.exit("fanout: %s has no action, cause and register columns" % path)
+    reasons = {}
+    for row in rows:
+        if row["action"] != "added":
+            continue
+        name = copy_set(row["register"].replace("\\", ""))
+        reasons.setdefault(name, {"group": name, "cause": "placed timing" if row["cause"] == "placed timing"
+                                  else "load count",
+                                  "reason": "copy made by the layout's copy stage for %s" % row["cause"],
+                                  "source": "flow/register_copies.tcl; %s" % os.path.basename(path)})
+    return reasons
+
+
 def read_distance_reasons(path):
     """Copies allowed farther than NEAR_UM from their loads, by name pattern, with the reason."""
     if not os.path.isfile(path):
@@ -131,6 +152,8 @@ def main():
     parser.add_argument("--reasons", default=REASONS, help="why each set of copies was made")
     parser.add_argument("--distance-reasons", default=DISTANCE_REASONS,
                         help="copies that may stand farther than %.0f um from their loads, and why" % NEAR_UM)
+    parser.add_argument("--placed-record", required=True,
+                        help="the layout copy stage's record (3_place_copies_final.tsv): why it made each copy")
     parser.add_argument("--record", help="CSV of every copy group, written whatever the verdict")
     args = parser.parse_args()
 
@@ -138,6 +161,7 @@ def main():
     pin_centres = read_pin_centres(args.lef)
     reasons = read_reasons(args.reasons)
     distance_reasons = read_distance_reasons(args.distance_reasons)
+    reasons.update(read_placed_record(args.placed_record))
     _, _, components, pins, nets, _, _ = read_def(args.placed_def)
     masters = {name: component[0] for name, component in components.items()}
     unknown = sorted({m for m in masters.values() if m not in directions})
