@@ -11,11 +11,15 @@ flow check that must show the fix. Testbench runs are named by their
 are settled as :doc:`specification` and :doc:`interface` now state them.
 Rows R27 to R31 came from the review of the redesigned floorplan
 (:doc:`floorplan`), which replaced the plan's four stacks of two once the
-first synthesis showed that they no longer fit at 53% and 1.4:1.
+first synthesis showed that they no longer fit at 53% and 1.4:1. Rows R32 to
+R35 came from the review of release 1.0, which read the landed files and ran
+``make signoff`` from a clean checkout of commit 601dc94, and are settled in
+release 1.1.
 
-The status of each row is that of commit 4c1d65a: the testbench runs through
-the sign-off command's bench check, and the layout rows through the sign-off
-run and the project's own checks on the layout built from that commit.
+The status of rows R1 to R31 is that of commit 4c1d65a: the testbench runs
+through the sign-off command's bench check, and the layout rows through the
+sign-off run and the project's own checks on the layout built from that
+commit. The status of rows R32 to R35 is that of the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +348,56 @@ run and the project's own checks on the layout built from that commit.
      - Kept as a risk until detailed routing has been run on the layout.
      - detailed route of the first full pass
      - passed: detailed route ended with 0 violations
+   * - R32
+     - Register copies were all made in the RTL, and placement left some far
+       from their loads: ``u_mem_access.write_half_copy[0][0]`` 753 um from
+       the centroid of its loads, ``u_regs.run_start_copy1`` 556 um and
+       ``u_chan_b.b_vec_q_copy`` bits up to 257 um. Slack hid it at 1.0,
+       and a faster grade or an ECO would meet it first.
+     - serious
+     - A stage after global placement (``flow/register_copies.tcl``) moves
+       every RTL copy onto the centroid of its own loads and adds a copy
+       where a register with less than 15% of the period drives loads in
+       two places more than 150 um apart. Loads do not pass between RTL
+       copies, because the rtl check then found 342 registers whose next
+       state differed. The fanout check fails on a copy more than 150 um
+       from its loads without a written reason.
+     - fanout check, record ``3_place_copies_final.tsv``
+     - passed
+   * - R33
+     - The base had no spare cells, so no function could be changed in
+       metal alone after tape-out, and the repository had no ECO script.
+     - serious
+     - Groups of a scan flip-flop with reset, NAND2, NOR2, inverter, 2:1
+       mux, AND2, OR2 and buffer, inputs tied and outputs open, stand
+       within 150 um of every register (``flow/spare_cells.tcl``).
+       ``flow/eco_spares.tcl`` connects them on the routed database.
+     - spare check, which fails with one group removed
+     - passed
+   * - R34
+     - Global routing of release 1.0 ended with 180 tracks of overflow on
+       156 edges, and detailed routing started on it. The straps' via
+       stacks closed Metal2 and Metal4 under each strap at every rail, and
+       the router's Metal2 reserve for pin access cut the gaps, which hold
+       no cells, to 17 tracks a column.
+     - minor
+     - Via stacks three cuts wide, the Metal2 reserve only in gcells with
+       rows, rows cleared in a funnel below each north gap, and the middle
+       gap on whole gcells. A residue of one track on each of a few edges
+       beside the via stacks is left (runs/global_route_overflow.rst).
+     - global-route overflow of the stage's last route
+     - open: best figure in the README
+   * - R35
+     - Hold at the memories' write inputs read +0.063 ns in the flow's last
+       report and +0.037 ns at sign-off, against a repair margin of 0.1 ns.
+       The global-route estimate gave slower edges at the pins than
+       extraction, and the flow used a tenth of the LEF's via resistance
+       and nominal capacitance at both corners.
+     - serious
+     - Estimates and extraction take the LEF's via resistance and the
+       sign-off's capacitance factor at each corner (``flow/layer_rc.tcl``),
+       and hold is repaired again on the extracted routed layout
+       (``flow/route_hold.tcl``). Every memory's write inputs have at least
+       0.075 ns at sign-off.
+     - sign-off ``slack``, memory hold table in each stage report
+     - passed

@@ -178,8 +178,8 @@ Gap budget
 
 Over a memory nothing runs north to south below Metal5, so every net between
 an outer memory's channel and the band climbs down a gap beside or between
-the north stacks, past the inner memory. We count the nets by query on the
-netlist. A channel carries the distinct nets on its outer memory's signal
+the north stacks, past the inner memory. The nets are counted by query on
+the netlist. A channel carries the distinct nets on its outer memory's signal
 pins, tie cells aside: 64 read data, 32 write data (each joined to both
 halves), 8 address, 2 mask, 3 control and the clock, 110 in all. Half leave
 through each end of the stack.
@@ -226,7 +226,7 @@ clock and scan nets and their repair buffers add more. On run grt-cuts2 the
 gaps carried 61, 165 and 56 nets, 282 in all, against the budget's 220.
 Once the gaps route at their own Metal2 reserve (below), the router chooses
 the middle gap freely, and on run grt-funnel24-cuts3 they carried 46, 203
-and 28 nets. We keep the widths. At 2.08 nets a micron the 277 crossings
+and 28 nets. The widths are kept. At 2.08 nets a micron the 277 crossings
 would need 133 um, more than the north row has, but global routing holds back
 only 15% of Metal2 and Metal4 in a gap, which leaves 24 tracks in each 7.2 um
 gcell column. The middle gap then offers about 224 tracks for its 203 nets,
@@ -251,6 +251,16 @@ gaps and funnels Metal2 is held back by 15%, as Metal4 is. Before these two
 changes the middle gap was one track short in nearly every gcell column,
 and global routing ended the stage with 123 tracks of overflow on 122 gcell
 edges. The record is ``runs/global_route_overflow.rst``.
+
+The router's gcells are 15 Metal2 pitches (7.2 um) square from the die
+origin. The east stack's west edge goes back from 888.96 um to the gcell edge
+at 885.60 um, so that the middle gap holds nine whole gcell columns. The
+column that the macro covered in part gave the router 7 of a free column's
+24 vertical tracks, and overflowed by 2 in the integrated layout. The middle
+gap is 64.6 um wide and the east gap 29.6 um. The stage's last global route
+of the release 1.1 layout ends with 8 tracks over on 8 gcell edges, one on
+each, beside the via stacks of a strap pair: five in the input unit's part
+of the band and three beside the funnels.
 
 The south row has one gap, between ``u_prod0`` and ``u_wlim``, of 116.48 um.
 It carries the 135 south pins and nothing else (64.8 um needed). The floorplan
@@ -392,6 +402,55 @@ from the RTL's tie cell to the chain's last flip-flop. From the start of
 placement repair on, the net between every port and its buffer is held
 whole, so that no load moves onto a port.
 
+Register copies
+---------------
+
+The RTL copies a register wherever its loads number more than 32 or lie
+across the band (``scripts/copy_reasons.csv`` gives the reason for each set).
+Global placement puts each copy between its data source and the centroid of
+its loads, which left some copies of release 1.0 far from their loads
+(``u_mem_access.write_half_copy[0][0]`` 753 um). A stage after global
+placement (``flow/register_copies.tcl``), ahead of the scan stitch, places
+the copies from placed timing. It reads slack at the slow corner in
+functional mode, with ``scan_en`` and ``test_mode`` held at 0, the flow's
+constraints and the placement's parasitics.
+
+- Every RTL copy, and the register whose name its copies share, moves onto
+  the centroid of its own loads. Buffers that synthesis put on its output
+  are taken out first, and an inverter counts as the loads that it drives
+  and moves with the register. A point inside a macro or a channel fence is
+  replaced by the nearest point outside both.
+- A register whose worst path has less than 15% of the period (1.09 ns) and
+  whose loads fall into two parts more than 150 um apart keeps the nearer
+  part and gets a copy (``_placed1``) on the other. At global placement the
+  arithmetic stages' worst paths read 0.0 to 0.6 ns, and the paths of the
+  held vector 0.7 to 1.1 ns, with loads in both channels.
+- A register whose loads would weigh more than 32 is parted by location with
+  new copies.
+- Capture registers are left alone. A memory's read data is captured at its
+  pin edge, and the pin's 0.064 pF limit leaves no wire for a second register.
+- Loads never pass from one RTL copy to another. Copies without a common
+  start state are different registers to the equivalence checks: moving
+  loads between them made the next states of 342 registers differ from the
+  RTL in the sign-off's rtl check (run signoff-int1 of commit 532487e).
+
+New copies take the clock, reset and scan enable of their register, read
+their own output on the scan data pin until the stitch, and join the chains.
+The stage writes ``3_place_copies.tsv`` (load count, distance to the loads'
+centroid and slack before the change, and slack on the same placement after
+it), and the placement checks add the figures after repair and legalization
+(``3_place_copies_final.tsv``, printed by ``make placed-copies``).
+
+In the release 1.1 layout (run signoff-6c60bf1) the stage moved 218
+registers and added 36 copies (33 of held-vector slot bits and 3 of the
+comparator's larger result). The farthest copy stood 648 um from its loads
+before the stage and stands 189 um after it. The four copies over 150 um are
+the write-mask copies of the outer memories: their loads face the register
+channel, which holds only the memory's own registers on their own clock
+tree, so the copies stand in the band below the inner memory, 119 um lower.
+The fanout check lists them with that reason (``scripts/copy_distance_reasons.csv``)
+and fails on any other copy over 150 um.
+
 Spare cells
 -----------
 
@@ -415,38 +474,38 @@ flip-flop with reset, so that it can take the place of any register.
    * - flop
      - ``sg13g2_sdfrbpq_1``
      - 5
-     - 45
+     - 47
    * - nand
      - ``sg13g2_nand2_1``
      - 2
-     - 45
+     - 47
    * - nor
      - ``sg13g2_nor2_1``
      - 2
-     - 45
+     - 47
    * - inv
      - ``sg13g2_inv_2``
      - 1
-     - 45
+     - 47
    * - mux
      - ``sg13g2_mux2_1``
      - 3
-     - 45
+     - 47
    * - and
      - ``sg13g2_and2_1``
      - 2
-     - 45
+     - 47
    * - or
      - ``sg13g2_or2_1``
      - 2
-     - 45
+     - 47
    * - buf
      - ``sg13g2_buf_2``
      - 1
-     - 45
+     - 47
 
-The 360 spare cells are 1.2% of the 29,725 cells of synthesis. With their
-135 tie cells they are left out of every cell count and of the utilization
+The 376 spare cells are 1.3% of the 29,725 cells of synthesis. With their
+141 tie cells they are left out of every cell count and of the utilization
 in this document, since they are added after global placement.
 
 ``flow/spare_cells.tcl`` adds the groups at the end of the stages after
@@ -459,11 +518,12 @@ within 140 um. It then drops each group that no register needs. The 10 um
 in hand is for legalization and repair, which still move the cells. The
 rows already stop at the memories and their halos and leave the gaps empty,
 so every candidate lies in the band or in a channel, and a group in a channel
-joins its fence. The groups do not stand on a fixed pitch. In the spare-cell
-layout (run spares-0541285) there are 45 groups, 7 of them in the channels,
-and each stands 24 um to 260 um (138 um on average) from its nearest
-neighbour. The farthest register is 140.0 um from a group at placement and
-141.7 um in the final layout.
+joins its fence. The groups do not stand on a fixed pitch. In the release 1.1
+layout (run signoff-6c60bf1) there are 47 groups, 7 of them in the channels.
+The farthest register is 139.6 um from a group at placement and 142.1 um in
+the final layout. In the first spare-cell layout (run spares-0541285, 45
+groups) each group stood 24 um to 260 um (138 um on average) from its
+nearest neighbour.
 
 The spares change the layout's timing a little, because the legalizer moves
 its neighbours to make room for them. The slack check of the sign-off
