@@ -128,3 +128,12 @@ spare-check:
 topmetal2-check:
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --self-test $(OWN_CHECKS)/topmetal2
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
+
+# MEMORY INPUTS
+# The worst hold path into each memory at the fast corner and setup at the
+# slow corner, in functional mode, for the record.
+.PHONY: memory-inputs
+memory-inputs: $(call timing_tables,func,slow fast)
+	awk -F'\t' 'FNR == 1 { next } NR == FNR { hold[$$1] = $$2 "\t" $$3; next } \
+	  { split(hold[$$1], fast, "\t"); printf "%-20s %9s  %-36s %9s  %s\n", $$1, fast[1], fast[2], $$4, $$5 }' \
+	  $(OWN_CHECKS)/timing/func_fast/memory_inputs.tsv $(OWN_CHECKS)/timing/func_slow/memory_inputs.tsv

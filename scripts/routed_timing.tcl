@@ -163,6 +163,22 @@ foreach {check delay} {setup max hold min} {
 }
 close $file
 
+# MEMORY INPUTS
+# The worst hold and setup path into each memory's inputs.
+set file [open $out/memory_inputs.tsv w]
+emit $file memory hold_ns hold_endpoint setup_ns setup_endpoint
+foreach macro [lsort [lmap cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] { get_full_name $cell }]] {
+  set pins [get_pins -filter "direction == input" $macro/*]
+  set row [list $macro]
+  foreach delay {min max} {
+    set path [lindex [find_timing_paths -to $pins -path_delay $delay -group_path_count 1] 0]
+    if {$path eq ""} { error "memory inputs: no path into $macro" }
+    lappend row [ns [$path slack]] [get_full_name [get_property $path endpoint]]
+  }
+  emit $file {*}$row
+}
+close $file
+
 # ENDPOINTS
 # The worst setup path to each endpoint, with the late clock arrival at its
 # launching register so that the path's own delay can be taken out.
