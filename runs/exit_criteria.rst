@@ -1,11 +1,13 @@
 Exit criteria
 =============
 
-The block has four exit criteria. This record shows each of them on the release
-layout, built from the frozen RTL of 4c1d65a with the flow of commit 649b240
-and signed off in run signoff-649b240 (``runs/signoff_649b240.rst``). Every
-excerpt below was printed on that layout by the command given with it, and
-the same commands regenerate the excerpts on a later build.
+The block has four exit criteria. This record shows each of them on the
+release 1.1 layout, built from the frozen RTL of 4c1d65a with the flow of
+commit 6c60bf1 and signed off in run signoff-6c60bf1 (``make signoff
+SIGNOFF_ARGS=--record``). Every excerpt below was printed on that layout by
+the command given with it, and the same commands regenerate the excerpts on
+a later build. The record of release 1.0 is in the history of this file at
+commit 1dfe2f6.
 
 .. list-table::
    :header-rows: 1
@@ -22,12 +24,15 @@ the same commands regenerate the excerpts on a later build.
      - 8 cycles at all 32 points, RTL and final netlist
      - testbench run ``trip``
    * - 3. Every arithmetic stage at least 55% of the period, slow corner
-     - 78.9% (b_s5) to 88.0% (b_s1)
+     - 77.5% (b_s5) to 87.1% (b_s1)
      - ``scripts/check_routed_stage_fill.py``
-   * - 4. Register copies listed with their fanout before and after
-     - 79 copy groups in 18 sets, none over 32 loads. None was made from a
-       placed-timing report.
-     - ``scripts/check_fanout.py``
+   * - 4. Register copies made from placed timing listed with their fanout
+       before and after
+     - 36 copies made from placed timing, 218 RTL copies placed on their
+       loads, none over 32 loads, none over 150 um from its loads without a
+       written reason
+     - ``flow/register_copies.tcl``, ``scripts/placed_copies.py``,
+       ``scripts/check_fanout.py``
 
 1. Bit-exact results on the workload
 ------------------------------------
@@ -52,18 +57,18 @@ bench`` runs ``bench`` alone.
 
 .. code-block:: none
 
-   PASS  bench        15 of 15 items passed, 50 s
+   PASS  bench        15 of 15 items passed, 63 s
            pass run/test=workload: BENCH PASS
            pass run/test=trip: BENCH PASS
            pass run/test=fullscale: BENCH PASS
            pass run/test=causes: BENCH PASS
-   PASS  gatesim      24 of 24 items passed, 189 s
+   PASS  gatesim      24 of 24 items passed, 160 s
            pass synth/test=workload: passes from seed1, seed2, seed3, ones
            pass final/test=workload: passes from seed1, seed2, seed3, ones
            pass final/test=trip: passes from seed1, seed2, seed3, ones
            pass final/test=fullscale: passes from seed1, seed2, seed3, ones
            pass final/test=causes: passes from seed1, seed2, seed3, ones
-   figures: bench_ksps=250 bench_vector_cycles=512 bench_trip_latency=8 synth_cells=29725 die_area_um2=2.0875e+06 core_area_um2=1.7116e+06 cell_area_um2=5.6474e+05 wire_length_um=2.0262e+06 power_mw=23.044 period_ns=7.272 setup_slack_ns=0.48629 hold_slack_ns=0.036662 timed_endpoints=26214 exceptions=4 excepted_endpoints=3242 max_delays_ns=47.272
+   figures: bench_ksps=250 bench_vector_cycles=512 bench_trip_latency=8 synth_cells=29725 die_area_um2=2.0875e+06 core_area_um2=1.7116e+06 cell_area_um2=5.9348e+05 wire_length_um=2.0508e+06 power_mw=23.252 period_ns=7.272 setup_slack_ns=0.54108 hold_slack_ns=0.087403 timed_endpoints=26430 exceptions=4 excepted_endpoints=3242 max_delays_ns=47.272
    SIGNOFF PASS sar_checker: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 The report gives the bench's range over its runs as well, 250 kS/s and
@@ -106,91 +111,146 @@ folder):
 
    parasitics from build/signoff/sar_checker/parasitics/slow_1p08V_125C.spef
    stage  endpoints  path_ns   fill  slack_ns  verdict          path
-   a_s1         131    6.222  85.6%     0.664  ok               u_mat_a0.dout_q[24]$_DFF_P_/Q -> u_chan_a.a_s1_prod[1][28]$_DFF_P_/D
-   a_s2          71    5.973  82.1%     0.965  ok               u_chan_a.a_s1_first_copy[0]$_DFF_P_/Q -> u_chan_a.a_s2_result[13]$_DFF_PP0_/D
-   b_s1         130    6.398  88.0%     0.486  ok               u_eig_b0.dout_q[10]$_DFF_P_/Q -> u_chan_b.b_s1_im[0][21]$_DFF_P_/D
-   b_s2         104    5.931  81.6%     0.978  ok               u_chan_b.b_s1_first_copy[0]$_DFF_P_/Q -> u_chan_b.b_s2_proj_re[1]$_DFF_P_/D
-   b_s3          24    5.950  81.8%     1.063  ok               u_chan_b.b_s2_proj_im[3]$_DFF_P_/Q -> u_chan_b.b_s3_mag[3]$_DFF_P_/D
-   b_s4          40    6.122  84.2%     0.891  ok               u_chan_b.b_s3_eigen[1]$_DFF_P_/Q -> u_chan_b.b_s4_prod[24]$_DFF_P_/D
-   b_s5          71    5.735  78.9%     1.244  ok               u_chan_b.b_s4_eigen[1]$_DFF_P_/Q -> u_chan_b.b_s5_result[12]$_DFF_PP0_/D
-   c_s1          53    5.798  79.7%     1.150  note, ok         u_chan_a.a_s2_result[9]$_DFF_PP0_/Q -> u_comparator.c_s1_excess[22]$_DFF_P_/D
-   c_s2           9    6.210  85.4%     0.686  note, ok         u_comparator.c_s1_larger[23]$_DFF_P_/Q -> u_comparator.c_s2_cause[1]$_DFF_PP0_/D
+   a_s1         131    6.057  83.3%     0.887  ok               u_sequencer.prod_select_copy[0]$_DFF_PP0_/Q -> u_chan_a.a_s1_prod[0][25]$_DFF_P_/D
+   a_s2          71    5.772  79.4%     1.202  ok               u_chan_a.a_s1_prod[0][18]$_DFF_P_/Q -> u_chan_a.a_s2_result[9]$_DFF_PP0_/D
+   b_s1         130    6.333  87.1%     0.615  ok               u_chan_b.b_vec_q_copy[0][1][1]$_DFF_P_/Q -> u_chan_b.b_s1_re[1][27]$_DFF_P_/D
+   b_s2         104    5.877  80.8%     1.092  ok               u_chan_b.b_s1_first_copy[0]$_DFF_P_/Q -> u_chan_b.b_s2_proj_re[1]$_DFF_P_/D
+   b_s3          24    5.707  78.5%     1.279  ok               u_chan_b.b_s2_proj_re[3]$_DFF_P_/Q -> u_chan_b.b_s3_mag[15]$_DFF_P_/D
+   b_s4          40    5.991  82.4%     1.035  ok               u_chan_b.b_s3_eigen[1]$_DFF_P_/Q -> u_chan_b.b_s4_prod[24]$_DFF_P_/D
+   b_s5          71    5.636  77.5%     1.388  ok               u_chan_b.b_s4_eigen[1]$_DFF_P_/Q -> u_chan_b.b_s5_result[12]$_DFF_PP0_/D
+   c_s1          56    5.776  79.4%     1.216  note, ok         u_chan_a.a_s2_result[12]$_DFF_PP0_/Q -> u_comparator.c_s1_excess[25]$_DFF_P_/D
+   c_s2           9    5.793  79.7%     1.115  note, ok         u_regs.tol_rel[2]$_DFF_PP0_/Q -> u_comparator.c_s2_cause[1]$_DFF_PP0_/D
    stage record: build/own_checks/routed_stage_fill.csv
    routed stage fill (55% of 7.272 ns is 4.00 ns): PASS
 
-The worst paths of a_s2 and b_s2 start at register copies
-(``a_s1_first_copy``, ``b_s1_first_copy``). The worst of b_s1 is the block's
-worst setup path, with the sign-off run's setup slack of 0.486 ns.
+The worst paths of a_s1, b_s1 and b_s2 start at register copies
+(``prod_select_copy``, ``b_vec_q_copy``, ``b_s1_first_copy``). The worst of
+b_s1 is the block's worst functional setup path, +0.615 ns in the sign-off
+run. The run's worst setup figure, +0.541 ns, is an output path in capture
+mode (``rst_n`` to ``s_axi_wready``).
 
 4. Register copies
 ------------------
 
-``scripts/check_fanout.py`` reads the placed DEF and counts each register's
-loads through buffers and inverters, with clock, scan and reset pins aside.
-Copies (registers named ``*_copy*``, or split off another register by the
-layout's repair) that load the same data form one copy group. The group's
-fanout before the copies is the sum of its loads, which is what one register
-would drive, and each copy's fanout after is its own count. The distance of a copy
-from its loads is the Manhattan distance from the copy's centre to the
-centroid of the load pins that it drives (cell centres, and the pin shapes of
-macro pins). The check fails on a register over 32 loads.
+The RTL copies registers where a select, flag or shift amount reaches more
+than 32 loads or lies across the data path, and holds channel B's operands
+twice. ``scripts/copy_reasons.csv`` gives the cause, reason and source of
+every set. Since release 1.1 the layout places and adds copies from placed
+timing in a stage after global placement (``flow/register_copies.tcl``,
+``doc/floorplan.rst`` section Register copies): every RTL copy moves onto
+the centroid of its own loads, and a register whose worst path has less than
+15% of the period and whose loads lie in two parts more than 150 um apart
+gets a copy on the far part.
 
-No copy in this design was made in answer to a placed-timing report:
+Copies made from placed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Most copies were written into the first RTL (9154aef, 5d0cc23), where a
-  select, flag or shift amount reaches more than 32 loads across the data
-  path.
-- The write mask half select was copied once per memory in 5830e6d, which
-  brought the 12 registers over 32 loads at that time to none. The held-vector load was
-  copied in the same commit for channel B's new operand registers.
-- Channel B's operand registers are held twice (real and imaginary sums)
-  since 5830e6d, to shorten its first stage. Each bit has at most 18 loads,
-  so this is not a load count. The commit message gives 0.19 ns taken off
-  channel B's first stage, and no placed-timing report from before the
-  change is kept.
-
-``scripts/copy_reasons.csv`` gives the cause, reason and source of every
-set of copies. The check fails when a set found in the layout has no row,
-when a row names no set of the layout, and when a row gives a load count for
-a group of 32 loads or fewer.
-
-``make fanout``, which ``make signoff`` also runs (record of every copy in
-``fanout_copies.csv`` of the flow's reports, with the original register,
-loads before and after, distance, cause, reason and source). The check
-first lists the 217 copies one by one, then the sets:
+``make placed-copies`` prints the stage's record. For each copy it gives the
+register that it was made from, the slack of that register's worst path
+before the copy and after it on the same global placement, and after
+placement repair and legalization (the worse of register and copy), its
+loads before and after (the register's and the copy's), and the distance
+from the register to the centroid of its loads before and after, with the
+copy's own distance.
 
 .. code-block:: none
 
-   Copy sets: 18
+   original                                      slack ns       loads       distance um   copy um
+                                    before  after  placed before after     before  after     after
+   u_comparator.c_s1_larger[1]       0.75   0.768   1.017    25  1+24    158.2     25.4       5.8
+   u_comparator.c_s1_larger[2]      0.737   0.781   1.040    25  1+24    162.5      9.9       2.6
+   u_comparator.c_s1_larger[3]      0.707   0.729   0.976    25  1+24    170.4     31.4       5.0
+   u_input.g_slot[0].slot[0]        1.048   1.254   1.360     6  3+3     141.4     70.8       2.3
+   u_input.g_slot[0].slot[12]       1.044   1.467   1.593     6  3+3     120.7     73.1       9.0
+   u_input.g_slot[0].slot[13]       0.865   1.276   1.314     6  3+3      88.7      6.8       1.0
+   u_input.g_slot[0].slot[14]       0.729   1.144   1.305     6  3+3      36.6     83.3       2.8
+   u_input.g_slot[0].slot[15]       0.796   1.046   1.185     6  3+3      95.9     12.4      10.4
+   u_input.g_slot[0].slot[16]       0.881   1.130   1.228     6  3+3      76.5     24.2       3.6
+   u_input.g_slot[0].slot[17]       0.817   1.180   1.341     6  3+3     112.4     20.7      12.5
+   u_input.g_slot[0].slot[18]        1.06   1.175   1.132     6  3+3     189.5     96.2       4.3
+   u_input.g_slot[0].slot[19]       0.972   1.237   1.353     6  3+3     123.1     25.5      12.7
+   u_input.g_slot[0].slot[21]       1.005   1.322   1.469     6  3+3     141.2     31.5       4.2
+   u_input.g_slot[0].slot[23]       0.973   1.418   1.537     6  3+3      56.7     40.1       4.5
+   u_input.g_slot[0].slot[25]       0.962   1.301   1.453     6  3+3      16.4     73.5      31.4
+   u_input.g_slot[0].slot[2]        0.824   1.064   1.181     6  3+3     155.4     38.5       4.0
+   u_input.g_slot[0].slot[3]        0.898   1.260   1.274     6  3+3     105.0     56.2      31.4
+   u_input.g_slot[0].slot[4]         0.99   1.376   1.429     6  3+3     106.3     42.1      11.9
+   u_input.g_slot[0].slot[6]        0.994   1.233   1.333     6  3+3     164.5     54.8      23.6
+   u_input.g_slot[0].slot[7]        1.071   1.352   1.426     6  3+3      99.3     81.7      14.3
+   u_input.g_slot[0].slot[8]        1.075   1.362   1.451     6  3+3     125.6     32.1      13.9
+   u_input.g_slot[1].slot[21]       0.964   1.328   1.454     6  3+3     115.2     32.2      19.9
+   u_input.g_slot[1].slot[2]        0.839   1.093   1.200     6  3+3     150.0     49.9      17.1
+   u_input.g_slot[1].slot[6]        0.956   1.230   1.326     6  3+3     125.8     25.7       4.0
+   u_input.g_slot[1].slot[7]        1.013   1.348   1.385     6  3+3     114.9    128.6      31.7
+   u_input.g_slot[1].slot[8]        0.973   1.378   1.449     6  3+3      99.4     68.7      32.2
+   u_input.g_slot[2].slot[21]        1.05   1.369   1.492     5  2+3     162.1     61.7       9.5
+   u_input.g_slot[2].slot[2]        0.901   1.120   1.201     5  2+3     169.7     71.1      15.3
+   u_input.g_slot[2].slot[6]         1.02   1.229   1.284     5  2+3     185.2     84.5      11.7
+   u_input.g_slot[4].slot[0]        1.075   1.235   1.335     5  2+3     160.8     81.8      10.5
+   u_input.g_slot[5].slot[2]        0.897   1.082   1.201     5  2+3     153.3     63.8       6.4
+   u_input.g_slot[5].slot[6]        0.844   1.260   1.335     5  2+3     146.2     49.2      25.2
+   u_input.g_slot[6].slot[11]       1.049   1.276   1.370     5  2+3     150.7     58.8      14.2
+   u_input.g_slot[6].slot[4]        0.975   1.391   1.426     5  2+3     147.6     60.8      22.4
+   u_input.g_slot[6].slot[8]        1.083   1.345   1.376     5  2+3     166.4     63.8      10.3
+   u_input.g_slot[7].slot[6]        1.055   1.237   1.322     5  2+3     134.5     44.2       5.1
+   copies made from placed timing: 36
+
+The held vector's slot bits feed both channels' operand multiplexers, and
+the comparator's larger result feeds the tolerance product and the
+decisions. On the same placement each copy gained 0.02 to 0.42 ns on the
+paths of its register. Capture registers were candidates too (the block's
+worst path starts at ``u_eig_b0.dout_q``), but a memory's read data is
+captured at its pin edge, and a second capture register away from the pin
+would load the read-data pin beyond its 0.064 pF limit, so the stage leaves
+them alone. Once placed on their loads, the select and shift copies stand
+within 22 um of their loads' centroids, and none needed another copy.
+
+All copies
+~~~~~~~~~~
+
+``make fanout``, which ``make signoff`` also runs (record of every copy in
+``fanout_copies.csv`` of the flow's reports, with the original register,
+loads before and after, distance, cause, reason and source). Copies made by
+the layout take their cause from the stage's record. The check fails on a
+register over 32 loads, on a set without a reason, and on a copy more than
+150 um from the centroid of its loads whose name matches no row of
+``scripts/copy_distance_reasons.csv``:
+
+.. code-block:: none
+
+   Copy sets: 20
    groups copies    before after_max distance_max  cause        set
-        1      6       146        27        102.8  load count   u_bsum_unit.flush_a_copy
-        1      6       147        27        109.9  load count   u_bsum_unit.flush_b_copy
-        4     12        77        26        139.3  load count   u_bsum_unit.head_copy
-        1      3        72        30        210.0  load count   u_bsum_unit.keep_copy
-        1      2        48        24        130.2  load count   u_bsum_unit.take_b_copy
-        1      3        44        17         40.6  load count   u_chan_a.a_s1_first_copy
-        5     15     48-67        25         59.7  load count   u_chan_a.a_shift_copy
-        1      4        64        16         44.7  load count   u_chan_b.b_s1_first_copy
-        5     15     48-66        25         93.4  load count   u_chan_b.b_shift_copy
-       26     52      4-17        12        187.3  timing       u_chan_b.b_vec_i_copy
-       26     52      4-18        11        257.2  timing       u_chan_b.b_vec_q_copy
-        1      6       157        27        141.0  load count   u_hermitian.h_invert_copy u_hermitian.h_swap_copy
-        1     10       320        32        753.0  load count   u_mem_access.write_half_copy
-        1      3        63        31        556.0  load count   u_regs.run_start_copy
-        1      8       128        16         24.8  load count   u_sequencer.eig_select_copy
-        1      4        76        20        287.6  load count   u_sequencer.held_load_copy
-        1      8       128        16         41.9  load count   u_sequencer.mat_select_copy
-        1      8       128        16         33.6  load count   u_sequencer.prod_select_copy
-   Registers over 32 loads: 0 of 3504
+        1      6       146        27          9.2  load count   u_bsum_unit.flush_a_copy
+        1      6       147        27         12.1  load count   u_bsum_unit.flush_b_copy
+        4     12        77        26         17.7  load count   u_bsum_unit.head_copy
+        1      3        72        30         16.5  load count   u_bsum_unit.keep_copy
+        1      2        48        24          4.6  load count   u_bsum_unit.take_b_copy
+        1      3        44        17          7.2  load count   u_chan_a.a_s1_first_copy
+        5     15     48-67        25         12.2  load count   u_chan_a.a_shift_copy
+        1      4        64        16         15.0  load count   u_chan_b.b_s1_first_copy
+        5     15     48-66        25         21.5  load count   u_chan_b.b_shift_copy
+       26     52      4-17        12         19.8  timing       u_chan_b.b_vec_i_copy
+       26     52      4-18        11         30.2  timing       u_chan_b.b_vec_q_copy
+        3      6        25        24         31.6  placed timing u_comparator.c_s1_larger_placed
+        1      6       157        27         12.7  load count   u_hermitian.h_invert_copy u_hermitian.h_swap_copy
+       19     66      5-27         3        125.9  placed timing u_input.g_slot.slot_placed
+        1     10       320        32        189.2  load count   u_mem_access.write_half_copy
+        1      3        63        31         11.3  load count   u_regs.run_start_copy
+        1      8       128        16         14.6  load count   u_sequencer.eig_select_copy
+        1      4        76        20         16.0  load count   u_sequencer.held_load_copy
+        1      8       128        16         15.0  load count   u_sequencer.mat_select_copy
+        1      8       128        16         18.4  load count   u_sequencer.prod_select_copy
+   Registers over 32 loads: 0 of 3587
+   Copies farther than 150 um from their loads without a reason: 0
    register fanout check: PASS
 
-Several copies sit far from their loads. The farthest,
-``write_half_copy[0][0]``, is 753 um from the centroid of the lower mask
-pins of ``u_mat_a0`` (``A_BM[31:0]``), and its paths to those pins have at
-least 4.65 ns of routed slack at the slow corner (own checks' functional
-session on the sign-off's parasitics). The next is ``run_start_copy1``, at
-556 um. The check records the distances and does not judge them. The write
-mask copies drive 32 loads each, which is the limit.
+Four copies stand over 150 um from their loads, all write-mask copies of
+the outer memories (``write_half_copy[0][0]`` 180.3 um, ``[0][1]`` 187.1,
+``[2][0]`` 189.2, ``[2][1]`` 180.4). Their loads face the outer memory's
+register channel, which holds only that memory's own registers on their own
+clock tree, so each copy stands in the band below the inner memory, 119 um
+lower. In release 1.0 the farthest copy stood 753 um from its loads, and
+``run_start_copy1`` 556 um (11 um now).
 
 What was not checked
 --------------------
@@ -201,3 +261,6 @@ What was not checked
 - The stage fill is judged at the slow corner in the functional mode only.
 - Distances are measured on the placed DEF. The tree and the repair after it
   move cells and add buffers.
+- The stage's slack before and after a copy is read on the global
+  placement, before repair, with the placement's parasitics. The placed
+  column also holds what repair did.
