@@ -8,8 +8,14 @@ edge, ``trip`` and the block sums on the east edge, and AXI4-Lite, the resets
 and scan on the south edge. These notes give what the top level must provide
 and what it may do around the block.
 
-The figures come from the release layout, which is the RTL of 4c1d65a built
-with the flow of commit 649b240, and from three runs on it:
+Release 1.1 (the flow of commit 6c60bf1, run signoff-6c60bf1) keeps the
+outline, pins, supply straps and clock structure of release 1.0, and adds
+register copies placed from placed timing, spare cells, three-cut via
+stacks under the straps and a hold repair on the routed layout. The
+sections on scan, spare cells, the fast corner and the supply feed give
+figures of release 1.1 and name its runs. The other figures come from the
+release 1.0 layout, which is the RTL of 4c1d65a built with the flow of
+commit 649b240, and from three runs on it:
 
 - the views run, views-649b240 (``runs/views.rst``, section Release layout)
 - the sign-off run, signoff-649b240 (``runs/signoff_649b240.rst``), and the
@@ -298,7 +304,8 @@ resets carries 16 ns (40% of 40 ns) on ``clk``.
 Scan
 ----
 
-The block has eight chains of 438 flip-flops. Chain n runs from
+The block has eight chains of 442 or 443 flip-flops in release 1.1 (438 in
+release 1.0), spare flip-flops aside. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. No chain passes an inverter, so a bit
 leaves as it entered. ``test_mode`` is high in both test modes, and
 ``scan_en`` is high in shift. Both are static within a mode. The block holds
@@ -316,10 +323,10 @@ In test mode ``trip`` is held high.
 Spare cells and ECOs
 --------------------
 
-The block holds 45 groups of spare cells for metal-only changes, 360 cells
-in all (45 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
+The block holds 47 groups of spare cells for metal-only changes, 376 cells
+in all (47 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_and2_1``,
-``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 135 ``sg13g2_tielo`` cells that
+``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 141 ``sg13g2_tielo`` cells that
 tie their inputs low. Every register has a group within 150 um
 (``doc/floorplan.rst``, section Spare cells). The cells are named
 ``spare_*`` and stand in the netlist, the DEF and the GDS, but have no
@@ -413,8 +420,9 @@ Fast corner
 
 The kit characterizes the SRAMs' fast view at -55 C and the cells' at
 -40 C, so the block's fast timing and its fast Liberty view mix the two. The
-block's hold slack at fast is thin (+0.037 ns in the sign-off run, at a
-memory's data input), and it rests on that mixed corner.
+block's hold slack at fast is +0.087 ns at a port input and +0.094 ns at the
+worst memory data input in release 1.1 (run signoff-6c60bf1; +0.037 ns in
+release 1.0), and it rests on that mixed corner.
 
 Hand-off views
 --------------

@@ -459,27 +459,78 @@ The worst ``VDD`` pin is a buffer at the west edge of the middle funnel
 (819.4, 918.3), the worst ``VSS`` pin a cell beside ``u_prod1``
 (94.1, 665.0).
 
-What is left
-~~~~~~~~~~~~
+What was left on the trial flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The stage still ends with 8 tracks of overflow on 8 gcell edges, not 0.
-  The gaps are clear, and what is left sits at the strap pairs and the
+- The stage still ended with 8 tracks of overflow on 8 gcell edges, not 0.
+  The gaps were clear, and what was left sat at the strap pairs and the
   gap's cut column as listed above.
-- ``make flow-check`` fails on this layout: ``FAIL chain 3 ends on a
+- ``make flow-check`` failed on this layout: ``FAIL chain 3 ends on a
   synchronizer's first stage u_axi_reset.stage1_n$_DFF_P_``. The scan stitch
-  (``flow/scan_stitch.tcl``) moves a chain's last flip-flop off a first stage
-  only when its D input is a port or a tie cell, and here the D input comes
-  from the port buffer of ``s_axi_aresetn`` (``input4255``). The chain
-  order follows the placement, so the layouts of grt-funnel15-cuts2,
-  grt-funnel15-cuts3, grt-channel-ends, grt-channel-ends-share, grt-funnel38
-  and grt-gap-budget pass, and those of grt-funnel24-cuts2 and
-  grt-reserve-share fail in the same way. A trial copy of the stitch script that also
-  follows a buffer back to a port passed the check on the chosen settings
-  (run grt-stitch-trial: 6 tracks on 5 edges at global route, 5 on 5 after the
-  last repair, setup 0.655 ns, hold 0.047 ns). The stitch script was not
-  changed. ``make outline-check`` passes.
-- Hold into the memories' inputs moves between 0.01 and 0.07 ns from run to
-  run at the fast corner, though global-route repair aims at 0.1 ns.
-- The sign-off's ``slack``, ``electrical``, ``routing`` and ``drc`` checks
-  were not run, so the funnels and the three-cut stacks have not been
-  through the kit's DRC deck.
+  moved a chain's last flip-flop off a first stage only when its D input was
+  a port or a tie cell, and here the D input came from the port buffer of
+  ``s_axi_aresetn`` (``input4255``). The stitch now follows a buffer back to
+  a port as well (commit 3bd5d86).
+- Hold into the memories' inputs moved between 0.01 and 0.07 ns from run to
+  run at the fast corner. The routed hold repair settles it
+  (``runs/memory_hold.rst``).
+
+The release 1.1 layout
+----------------------
+
+The flow of commit 6c60bf1 adds to the above the register copies, the spare
+cells, the routed hold repair and the gap on whole gcells. Run int3, the
+same flow without the gap on whole gcells, ended the stage at 14 tracks on
+14 edges. Two of them lay in the middle gap's
+east column, which ``u_eig_b0`` and ``u_eig_b1`` covered in part: its
+capacity was 7 vertical tracks against 24 in a whole column, with 9 nets.
+The floorplan now puts the east stack's west edge back on the gcell edge at
+885.60 um (``flow/macro_place.tcl``), and the middle gap holds nine whole
+columns (run signoff-6c60bf1):
+
+.. code-block:: none
+
+   Macros: north gaps west 26.4, middle 64.6, east 29.6 um
+   [INFO GRT-9038] Overflow: 15 tracks on 15 gcell edges, 0 edges short of tracks.
+   [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first line is the stage's first global route, the second its last, after
+the design rules are repaired again. Each of the 8 edges is one track over,
+beside the via stacks of a strap pair: five vertical edges in the input
+unit's part of the band (x 259 to 317 um, y 561 to 598 um, capacity 13 to 17
+against 17), and three horizontal edges just outside the funnels (x 778 to
+785 um and 929 to 936 um, y 893 to 922 um, capacity 19 to 20 against 22).
+
+Three more trials on this flow, each a whole build in a folder of its own,
+did not remove them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Last global route
+   * - grt-density-057
+     - placement density 0.57 in place of 0.60
+     - 14 tracks on 14 edges
+   * - grt-rc-090, grt-rc-095
+     - global placement aims routes at 90% and 95% of capacity
+       (``-routability_target_rc_metric``)
+     - 21 on 21, 15 on 15
+   * - grt-no-timing-copies
+     - no copies for timing (the held-vector slot copies add nets in the
+       input unit)
+     - 8 on 8
+
+The overflow left does not follow the density or the copies. It sits where
+a strap pair's via stacks, which close two or three tracks of each layer at
+every rail even at three cuts, meet the band's densest wiring. Fewer cuts
+would raise the static drop (two cuts read 2.0% on the default activity
+with the kit's via resistance), and a smaller router reserve would only
+hide the shortage. Detailed routing is clean on every run. The release
+therefore keeps 8 tracks on 8 edges as the best figure, and the README and
+``signoff/pending`` give it.
+
+Not checked: the trials read the flow's global route only; none was signed
+off.

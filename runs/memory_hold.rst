@@ -343,13 +343,70 @@ left route-hold unchanged. Both trials overflowed on 399 and 494 gcell
 edges, against 219. route-hold was kept, since its estimates agree with the
 sign-off at both corners.
 
+Release 1.1 layout
+------------------
+
+The flow of commit 6c60bf1 adds the register copies, the spare cells and the
+global-route fixes to route-hold (run signoff-6c60bf1, ``make signoff
+SIGNOFF_ARGS=--record``). The sign-off passed with hold +0.087 ns at the
+fast corner (shift mode, ``s_axi_awaddr[14]`` to ``u_axi.host_addr[12]``)
+and +0.094 ns at the worst memory input. ``make memory-inputs`` prints the
+worst hold path into each memory at the fast corner and the worst setup path
+at the slow corner, from the project's own timing sessions on the sign-off's
+parasitics:
+
+.. code-block:: none
+
+   u_bsum.u_macro          0.1107  u_bsum.u_macro/A_DIN[50]                4.2774  u_bsum.u_macro/A_DIN[11]
+   u_eig_b0.u_macro        0.1111  u_eig_b0.u_macro/A_DIN[4]               3.9842  u_eig_b0.u_macro/A_MEN
+   u_eig_b1.u_macro        0.1000  u_eig_b1.u_macro/A_ADDR[4]              4.1612  u_eig_b1.u_macro/A_MEN
+   u_mat_a0.u_macro        0.1049  u_mat_a0.u_macro/A_DIN[61]              3.4794  u_mat_a0.u_macro/A_ADDR[6]
+   u_mat_a1.u_macro        0.0941  u_mat_a1.u_macro/A_DIN[30]              4.2350  u_mat_a1.u_macro/A_BM[0]
+   u_prod0.u_macro         0.0988  u_prod0.u_macro/A_DIN[16]               4.9856  u_prod0.u_macro/A_MEN
+   u_prod1.u_macro         0.0974  u_prod1.u_macro/A_DIN[9]                4.7882  u_prod1.u_macro/A_MEN
+   u_wlim.u_macro          0.1012  u_wlim.u_macro/A_DIN[41]                4.0571  u_wlim.u_macro/A_MEN
+
+.. list-table:: Worst hold (ns) at each memory's inputs, fast corner, sign-off's parasitics
+   :header-rows: 1
+
+   * - Memory
+     - Release 1.0 layout (signoff-slack-0541285)
+     - Release 1.1 (signoff-6c60bf1)
+   * - ``u_bsum``
+     - 0.096
+     - 0.111
+   * - ``u_eig_b0``
+     - 0.088
+     - 0.111
+   * - ``u_eig_b1``
+     - 0.037
+     - 0.100
+   * - ``u_mat_a0``
+     - 0.073
+     - 0.105
+   * - ``u_mat_a1``
+     - 0.063
+     - 0.094
+   * - ``u_prod0``
+     - 0.045
+     - 0.099
+   * - ``u_prod1``
+     - 0.083
+     - 0.097
+   * - ``u_wlim``
+     - 0.059
+     - 0.101
+
+The routed repair on this layout found 141 ends under the margin, added 56
+hold buffers and routed 205 nets again. The hand-off views are written from
+the flow's final extraction, which now carries the LEF's via resistance, and
+``make views-check`` passed on them.
+
 Not checked
 -----------
 
-- The full sign-off did not run, so DRC, LVS, power, IR drop and the
-  record check were not repeated on route-hold.
-- The hand-off views still carry the nominal SPEF at every corner, and
-  README figures are those of release 1.0.
+- The full sign-off did not run on route-hold itself. It ran on the release
+  1.1 layout, which carries the same repair.
 - Placement blockages or padding in front of the memory pin edges were not
   tried. No hold buffer stood far from its pin: the farthest driver of any
   memory write input on route-hold is a logic gate 98 um from the mask pins

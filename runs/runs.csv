@@ -60,3 +60,14 @@ grt-gap-budget,2026-12-26,working tree on 0541285,GDS,0.443,0,0.055,13 tracks on
 grt-stitch-trial,2026-12-26,working tree on 0541285,GDS,0.655,0,0.047,6 tracks on 5 edges,0,,,as grt-funnel24-cuts3 with a trial scan stitch whose first-stage test follows a port buffer; flow-check PASS; 5 tracks on 5 edges after the last repair; stitch not changed
 ir-feed-funnel24-cuts3,2026-12-26,working tree on 0541285,GDS and feed analysis,,,,,,,,make ir-feed on grt-funnel24-cuts3: PASS; workload 0.189%/0.486%; default activity 229.4 mW 1.864%/1.196% (flow resistances) and 1.116%/1.136% (kit)
 so-ir-funnel24-cuts3,2026-12-26,working tree on 0541285,sign-off ir and power,,,,,,,,signoff --only ir power on grt-funnel24-cuts3: PASS; 23.17 mW; 0.069%/0.086%
+spares-0541285,2026-12-26,working tree on 0541285,GDS and sign-off checks,0.453,0,0.057,182 tracks on 158 edges,0,,,45 spare groups (360 cells 135 ties); structure equiv rtl gatesim placement routing electrical slack PASS; spare check fails with group 0 removed; ECO of one spare buffer: frozen PASS 0 cells moved 3 nets rerouted (runs/spares.rst)
+signoff-int1,2026-12-26,532487e,GDS and sign-off,0.4596,0,0.0353,737 tracks on 262 edges,0,574399,39555,FAIL rtl: 342 of 3407 registers' next states differ (loads parted between RTL copies); FAIL record; 29 other checks PASS (runs/register_copies.rst)
+signoff-int2,2026-12-26,d47fc18 with the routed hold repair,GDS and sign-off slack electrical rtl equiv,0.258,0,0.0970,719 tracks on 249 edges,0,,,each RTL copy keeps its loads: rtl PASS 7 of 7; setup bound by u_eig_b0.dout_q[38] to b_s1_im (placement of this build)
+signoff-int3,2026-12-26,3bd5d86 without the gap on whole gcells,GDS and sign-off slack electrical,0.4595,0,0.0962,14 tracks on 14 edges,0,,,global-route fixes joined: 2 of the 14 edges in the middle gap's part column
+grt-density-057,2026-12-26,6c60bf1 with placement density 0.57,GDS,,,,14 tracks on 14 edges,0,,,flow only; overflow does not follow the density
+grt-rc-090,2026-12-26,6c60bf1 with -routability_target_rc_metric 0.9,GDS,,,,21 tracks on 21 edges,0,,,flow only
+grt-rc-095,2026-12-26,6c60bf1 with -routability_target_rc_metric 0.95,GDS,,,,15 tracks on 15 edges,0,,,flow only
+grt-no-timing-copies,2026-12-26,6c60bf1 without copies for timing,GDS,,,,8 tracks on 8 edges,0,,,flow only; the held-vector copies are not the cause
+signoff-6c60bf1,2026-12-26,6c60bf1,GDS and sign-off,0.5411,0,0.0874,8 tracks on 8 edges (first route 15 on 15),0,593479,40704,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check; functional setup +0.615; memory inputs at least +0.094; 218 copies placed and 36 added; 47 spare groups
+views-6c60bf1,2026-12-26,6c60bf1,views,,,,,,,,make views-check: LEF PASS; Liberty within 0.58% at slow typ fast; SDC PASS
+eco-6c60bf1,2026-12-26,6c60bf1,ECO variant and sign-off checks,0.5411,0,0.0875,,0,,,make eco with one spare buffer: spare_13_buf0 151.6 um away; frozen PASS 0 cells added removed resized or moved; 3 nets rerouted
