@@ -110,15 +110,15 @@ The top feeds the straps on TopMetal2, as the feed run states it:
 - a TopVia2 array of 2 by 5 cuts at every crossing of a line with a
   full-height strap of its own net (12 lines of each net, 552 ``VDD`` and
   528 ``VSS`` landings)
-- 19.3 mA per rail on the workload (23.12 mW at 1.2 V, typical corner), and
-  188 mA per rail at the flow's default activity (225.9 mW), which is the
+- 19.4 mA per rail on the workload (23.32 mW at 1.2 V, typical corner), and
+  195 mA per rail at the flow's default activity (233.6 mW), which is the
   bound
 
 The static drop limit of 3% per rail is divided between the levels, since
 their drops add. The block takes 1.0% (12 mV) from the TopMetal2 landings to
 its cells, and the top takes 2.0% (24 mV) from its supply to the landings at
-the block's current. With sources only at the landings, the feed run reads
-the following worst drops in the block.
+the block's current. With sources only at the landings, the feed run of
+release 1.1 (ir-feed-6c60bf1) reads the following worst drops in the block.
 
 .. list-table::
    :header-rows: 1
@@ -129,25 +129,28 @@ the following worst drops in the block.
      - ``VSS``
    * - workload
      - flow
-     - 0.22%
-     - 0.08%
+     - 0.17%
+     - 0.14%
    * - workload
      - kit
-     - 0.03%
-     - 0.03%
+     - 0.06%
+     - 0.05%
    * - default
      - flow
-     - 1.73%
-     - 1.38%
+     - 1.32%
+     - 2.49%
    * - default
      - kit
-     - 0.57%
-     - 0.61%
+     - 1.12%
+     - 1.17%
 
 The workload stays within the block's share, and ``make ir-feed`` fails
-when it does not. At the default-activity bound the block is within its share
-with the kit's resistances, and over it with the flow's, though under the 3%
-limit.
+when it does not. At the default-activity bound the block is over its share
+with either set of resistances, though under the 3% limit. Release 1.1 drops
+the via stacks from the rails to the straps as three cuts in place of ten,
+to free routing tracks (``runs/global_route_overflow.rst``), which raised the
+default-activity figures from 1.73% and 1.38% (flow) and 0.57% and 0.61%
+(kit) in release 1.0.
 
 The straps stood on a 75.6 um pitch until the same analysis of an earlier
 layout read 4.67% on ``VSS`` at the default activity, almost all of it in the

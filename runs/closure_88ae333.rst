@@ -1,7 +1,7 @@
 Closure of the outline, read data, scan and first stages (88ae333)
 =================================================================
 
-The layout of 4c1d65a signed off with two of our own rows pending
+The layout of 4c1d65a signed off with two of the project's own rows pending
 (``capture-buffers``, ``scan-lockups``), a die of aspect 1.390, and first
 stages whose placed slack swung with the scan stitch. The RTL stayed frozen.
 The changes below are in the layout flow alone, commits bdcf182, 5e050df

@@ -266,8 +266,8 @@ Two-cut via stacks (ir-feed-cuts2)
 ----------------------------------
 
 The grid's via stacks from the rails to the straps are now two cuts wide in
-place of ten (``runs/global_route_overflow.rst``). We ran ``make ir-feed
-IR_FEED_DIR=build/ir_feed_cols2`` with ``FLOW_WORK`` on that layout (run
+place of ten (``runs/global_route_overflow.rst``). ``make ir-feed
+IR_FEED_DIR=build/ir_feed_cols2`` ran with ``FLOW_WORK`` on that layout (run
 grt-cuts2), with the same stated feed, and once more on the layout of
 0541285 before the change (ir-feed-base-0541285, which repeats the figures
 of ir-feed-f4a8156 exactly).
@@ -332,3 +332,29 @@ Figures are ``VDD`` / ``VSS``, and both runs pass. The default activity with
 the kit's resistances reads 1.1% with three cuts, against 1.4% to 2.0% on the
 two-cut layouts, which differ from each other by about as much. Its worst
 pins lie in the band at (118.6, 601.0) and (121.4, 597.2).
+
+Release 1.1 layout (ir-feed-6c60bf1)
+------------------------------------
+
+``make -j4 ir-feed IR_FEED_DIR=build/ir_feed_6c60bf1`` on the layout of run
+signoff-6c60bf1 (three-cut stacks, funnels, register copies, spare cells and
+the routed hold repair), with the same stated feed (552 ``VDD`` and 528
+``VSS`` landings on 12 lines of each net):
+
+.. code-block:: none
+
+   workload          23.320 mW  VDD   2.03 mV  0.169 % at 808.8 1069.7, FILLER_229_1660/VDD
+   workload          23.320 mW  VSS   1.62 mV  0.135 % at 729.1 310.0, FILLER_61_1494/VSS
+   workload_kit      23.320 mW  VDD   0.73 mV  0.061 % at 808.8 1069.7, FILLER_229_1660/VDD
+   workload_kit      23.320 mW  VSS   0.64 mV  0.053 % at 810.2 1073.5, FILLER_231_1663/VSS
+   vectorless       233.575 mW  VDD  15.84 mV  1.320 % at 203.5 381.3, _35664_/VDD
+   vectorless       233.575 mW  VSS  29.93 mV  2.494 % at 693.3 649.9, _49723_/VSS
+   vectorless_kit   233.575 mW  VDD  13.49 mV  1.124 % at 234.2 381.8, FILLER_80_463/VDD
+   vectorless_kit   233.575 mW  VSS  14.00 mV  1.167 % at 691.2 650.2, FILLER_151_1418/VSS
+   ir feed: PASS
+
+The workload is within the block's 1.0% share. The default activity reads
+2.49% on ``VSS`` with the flow's resistances, under the 3% limit but over
+the share, at the band's middle (693, 650 um), where the densest logic
+draws through three-cut stacks. The sign-off's own ``ir`` check, fed over
+every strap, read 0.059%.

@@ -1,7 +1,7 @@
 Synthesis and the planned size
 ==============================
 
-The planned size was 31,000 placed cells at LANES = 4. We synthesized the
+The planned size was 31,000 placed cells at LANES = 4. Synthesis ran on the
 full RTL at the slow corner with registers kept (the RTL copies registers on
 purpose) and the LEF for wires.
 
