@@ -22,9 +22,9 @@ bars are the TopMetal1 supply straps.
 ## Targets and results
 
 Figures come from the runs named in the table, on the layout built from the
-commit given. 6c60bf1 is the flow of release 1.1, and its layout was signed
-off as signoff-6c60bf1 (`runs/release_1.1.rst` gives the clean-checkout runs
-of the release commit). Run records are in `runs/` (`runs/runs.csv` is the
+commit given. 6c60bf1 is the layout flow of release 1.1 (commit 3c9f8ee), and
+its layout was signed off as signoff-6c60bf1 and again from a clean checkout
+of 3c9f8ee (`runs/release_1.1.rst`). Run records are in `runs/` (`runs/runs.csv` is the
 table of runs); `sign-off` means the sign-off command's full run, `own` one
 of the project's own checks in `scripts/`.
 
@@ -40,7 +40,7 @@ of the project's own checks in `scripts/`.
 | no register drives more than 32 loads | 0 of 3,587 over; 20 copy sets listed | own, fanout | 6c60bf1 |
 | register copies near their loads (risks) | 218 copies placed on their loads and 36 made from placed timing; none over 150 um from its loads but the 4 outer write-mask copies (180 to 189 um, reason recorded) | own, fanout, placed-copies | 6c60bf1 |
 | outline 1.4:1, 53% starting utilization | die 1709.76 x 1220.94 um (1.4004), 2.0875 mm2; core 1689.60 x 1205.82 um, 53.0% | own, outline-check | 6c60bf1 |
-| static IR drop within 3% per rail | 0.059% (sign-off, fed over the straps); see the stated TopMetal2 feed in `runs/ir_feed.rst` | sign-off; ir-feed-6c60bf1 | 6c60bf1 |
+| static IR drop within 3% per rail | 0.059% (sign-off, fed over the straps); 0.17% on the workload at the stated TopMetal2 feed (`runs/ir_feed.rst`) | sign-off; ir-feed-6c60bf1 | 6c60bf1 |
 | 250 kS/s sustained | 250.0 vectors a ms (FIGURE ksps) | testbench workload | 6c60bf1 |
 | both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | testbench workload | 6c60bf1 |
 | trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | testbench trip | 6c60bf1 |
@@ -86,12 +86,18 @@ metal alone. The RTL is still that of 4c1d65a. Against release 1.0 it adds:
 
 Setup slack is +0.541 ns against 1.0's +0.486 ns. The worst path is now an
 output path in capture mode; channel B's first stage, which bound 1.0, has
-+0.615 ns (from a held-vector operand copy placed on its loads). The release
-commit and its clean-checkout runs are in `runs/release_1.1.rst`.
++0.615 ns (from a held-vector operand copy placed on its loads).
+
+Release 1.1 is commit 3c9f8ee. On a clean checkout of it, `make signoff
+SIGNOFF_ARGS=--record` rebuilt the level to GDS and gave SIGNOFF PASS with
+every own check passing (20 min 17 s) and wrote exactly the committed
+`runs/signoff.csv`; `signoff run signoff/sar_checker.toml --release` gave
+SIGNOFF PASS with all 31 checks, the 11 faults and the 18 recorded figures
+included (8 min 55 s); and `make views-check` passed (`runs/release_1.1.rst`).
 
 | Release | Commit | Layout flow | Record |
 |---|---|---|---|
-| 1.1 | see `runs/release_1.1.rst` | 6c60bf1 | `runs/release_1.1.rst` |
+| 1.1 | 3c9f8ee | 6c60bf1 | `runs/release_1.1.rst` |
 | 1.0 | 1dfe2f6 | 649b240 | `runs/release_1.0.rst` |
 
 Release 1.0 stays buildable from its commit: `git checkout 1dfe2f6` in a
@@ -101,8 +107,8 @@ the RTL, with an empty `build/`.
 ## Status
 
 The release 1.1 layout gives SIGNOFF PASS (`make signoff
-SIGNOFF_ARGS=--record`, run signoff-6c60bf1), and every own check passes
-on it. One project item stands in `signoff/pending`: global routing ends
+SIGNOFF_ARGS=--record`, run signoff-6c60bf1, and again from a clean checkout
+of 3c9f8ee with `--release`), and every own check passes on it. One project item stands in `signoff/pending`: global routing ends
 with 8 tracks of overflow on 8 gcell edges, one track on each, where a
 strap pair's via stacks meet the band's densest wiring. Three changes
 (placement density, the placer's routing target, no copies for timing) did
