@@ -523,6 +523,13 @@ did not remove them:
        input unit)
      - 8 on 8
 
+Two more trials after the release changed only the rail via stacks: on
+the routing tracks (``-ongrid``, run grt-ongrid) they left 13 tracks on 12
+edges, and with minimum-width metal on Metal2 to Metal5
+(``-min_width_layers``, run grt-min-width) 6 tracks on 6 edges, five of
+them horizontal beside strap pairs. Neither reached zero, and neither was
+signed off, so the release keeps its grid.
+
 The overflow left does not follow the density or the copies. It sits where
 a strap pair's via stacks, which close two or three tracks of each layer at
 every rail even at three cuts, meet the band's densest wiring. Fewer cuts

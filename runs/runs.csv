@@ -73,3 +73,5 @@ views-6c60bf1,2026-12-26,6c60bf1,views,,,,,,,,make views-check: LEF PASS; Libert
 eco-6c60bf1,2026-12-26,6c60bf1,ECO variant and sign-off checks,0.5411,0,0.0875,,0,,,make eco with one spare buffer: spare_13_buf0 151.6 um away; frozen PASS 0 cells added removed resized or moved; 3 nets rerouted
 release-3c9f8ee,2026-12-26,3c9f8ee (clean checkout),GDS and sign-off,0.5411,0,0.0874,8 tracks on 8 edges,0,593479,40704,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check; runs/signoff.csv unchanged; --release: SIGNOFF PASS 31 checks (faults 11 of 11; record 18 of 18); views-check PASS (runs/release_1.1.rst)
 ir-feed-6c60bf1,2026-12-26,6c60bf1,GDS and feed analysis,,,,,,,,stated feed: workload 0.169%/0.135% (flow R) 0.061%/0.053% (kit R); default activity 233.6 mW 1.320%/2.494% (flow R) 1.124%/1.167% (kit R); PASS
+grt-ongrid,2026-12-26,2a7131a with the rail via stacks on the routing tracks (-ongrid Metal2 to Metal5),GDS,,,,13 tracks on 12 edges,0,,,flow only; not used
+grt-min-width,2026-12-26,2a7131a with minimum-width metal in the rail via stacks (-min_width_layers Metal2 to Metal5),GDS,,,,6 tracks on 6 edges,0,,,flow only; vertical resources +4%; the 6 left are horizontal edges beside strap pairs (5) and in the input unit (1); not signed off and not used
