@@ -401,3 +401,34 @@ commit. The status of rows R32 to R35 is that of the release 1.1 layout.
        0.075 ns at sign-off.
      - sign-off ``slack``, memory hold table in each stage report
      - passed
+
+Changes after release
+---------------------
+
+A change after the RTL freeze needs a change request, and is listed here with
+what it changes. Its status is that of the release that carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 15 10
+
+   * - ID
+     - Change request
+     - What it changes
+     - Covered by
+     - Status
+   * - C1
+     - Release 1.2 change request: a start over a latched trip is refused,
+       and ``ID`` reads 0x5A4C0002, the block's metal revision. A ``CTRL``
+       write of ``RUN`` = 1 while stopped, with the clear finished and any
+       ``TRIP_CAUSE`` bit set, changes nothing and ends with SLVERR. The
+       other rows of the ``CTRL`` table stand.
+     - :doc:`specification` (Run control) and :doc:`interface` (``ID``,
+       the ``CTRL`` table and Where requests meet). ``rtl/reg_file.sv``:
+       the run request and the start refusal read any latched cause, and
+       the block identifier. The testbench, the model's run-control table
+       and the fault bench. The layout changes in metal alone, with 16
+       spare cells (``eco/rev2.tcl``, runs/eco_1.2.rst).
+     - ``+test=start_refusal``, fault bench, sign-off ``equiv`` and
+       ``frozen``
+     - release 1.2

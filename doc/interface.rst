@@ -241,8 +241,9 @@ Registers
    * - 0x3000
      - ``ID``
      - RO
-     - 0x5A4C0001
-     - block identifier
+     - 0x5A4C0002
+     - block identifier: bits 31:16 0x5A4C, bits 15:0 the revision
+       (0x0002, the metal revision of release 1.2)
    * - 0x3004
      - ``CTRL``
      - RW
@@ -326,11 +327,15 @@ scale, tolerance, spacing and block length stay fixed for a run.
      - Outcome
      - Response
    * - ``RUN`` = 1
-     - stopped, clear finished
+     - stopped, clear finished, ``TRIP_CAUSE`` = 0
      - run starts
      - OKAY
    * - ``RUN`` = 1
-     - running
+     - stopped, clear finished, any ``TRIP_CAUSE`` bit set
+     - no change
+     - SLVERR
+   * - ``RUN`` = 1
+     - running, with or without a cause set
      - no change
      - OKAY
    * - ``RUN`` = 1
@@ -345,6 +350,13 @@ scale, tolerance, spacing and block length stay fixed for a run.
      - stopping or stopped
      - no change
      - OKAY
+
+A start over a latched trip is refused: the host must clear every latched
+cause, by writing 1 to each set bit of ``TRIP_CAUSE``, before a new run. The
+refused write changes nothing: ``STATUS``, ``TRIP_CAUSE``, the counters,
+``trip`` and every other output stay as they were, and no vector is taken.
+The refusal reads ``TRIP_CAUSE`` as it stands in the cycle in which the
+write is decided (see Where requests meet). ``trip`` behaves as before.
 
 ``TRIP_CAUSE`` can be cleared at any time. ``BSUM_COUNT`` and
 ``VECTOR_COUNT`` keep their values when the checker stops, and restart at 0
@@ -375,6 +387,22 @@ Where requests meet
    * - Config write against a run start
      - one transfer at a time, so a config write before the start takes
        effect and one after it ends with SLVERR
+   * - Cause clear against a run start
+     - one transfer at a time. A ``TRIP_CAUSE`` write has cleared its bits
+       before the next transfer is decided, so a clear of every set bit
+       followed at once by ``RUN`` = 1 starts a run (OKAY). A start before
+       the clear, or after a clear that left a bit set, ends with SLVERR.
+   * - A cause set in the cycle in which a ``RUN`` = 1 write is decided
+     - The start is decided on the causes latched before that cycle's
+       clock edge. With none latched the run starts (OKAY), and the new
+       cause latches at the same edge: the checker runs with that cause
+       set and ``trip`` stays high, as for a cause set in the first cycle
+       of a run. In operation the two do not meet, since every cause comes
+       from the input unit, the channels, the comparator or the block-sum
+       queue, and all of them are idle while the checker is stopped; only a
+       fault can set a cause then.
+   * - A cause set while running against ``RUN`` = 1
+     - no change, OKAY, as in the ``CTRL`` table
    * - Stop against a vector in flight
      - A started vector completes. A vector not yet started is discarded.
    * - Block-sum back-pressure

@@ -443,9 +443,16 @@ datasheet asks.
 Run control
 -----------
 
-Writing 1 to ``CTRL.RUN`` while the checker is stopped and the clear has
-finished starts a run. Framing starts afresh, the missed-vector timer starts,
-and the block sums start a new block.
+Writing 1 to ``CTRL.RUN`` while the checker is stopped, the clear has
+finished and no ``TRIP_CAUSE`` bit is set starts a run. Framing starts
+afresh, the missed-vector timer starts, and the block sums start a new
+block. A start over a latched trip is refused: with any ``TRIP_CAUSE`` bit
+set, the write changes nothing and ends with SLVERR, and the host must clear
+every latched cause before a new run. ``RUN`` = 1 while running still
+changes nothing and ends with OKAY, with or without a cause set. The
+``CTRL`` table and the cases where a start meets a clear or a new cause are
+in :doc:`interface`. The refusal came with release 1.2, a change made in
+metal alone on the release 1.1 layout (:doc:`design_review`, row C1).
 
 Writing 0 while running stops it. The checker then
 
