@@ -14,7 +14,9 @@ Reference model
 
 ``model/sar_model.py`` holds the arithmetic of the specification (rounding,
 Hermitian values, both channels, shift and saturation, the comparator, stored
-fields with odd parity and block sums). ``python3 model/gen_cases.py`` writes
+fields with odd parity and block sums) and the outcome and response of each
+``CTRL`` write, from the checker state, the memory clear and the causes
+latched before the deciding edge. ``python3 model/gen_cases.py`` writes
 the cases below from fixed seeds. Each point is made from one rank-4 source:
 random complex unit eigenvectors, orthonormalised, and four weights. Channel
 B's image takes the eigenvectors at 2^14 scale, and channel A's folded matrix
@@ -27,7 +29,11 @@ the largest channel difference seen over the 48 workload vectors (15,952 at a
 
 ``python3 model/check_model.py`` checks the model against the figures of the
 specification and regenerates the cases into a scratch folder to show that
-the committed files match a fresh run.
+the committed files match a fresh run. It also holds the rows of the ``CTRL``
+table of :doc:`interface` as typed from it, and checks that each of 80 writes
+(``RUN`` 0 and 1, four checker states, no cause, each cause alone and all
+eight) matches exactly one row and that the model gives that row's outcome
+and response.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +65,10 @@ the committed files match a fresh run.
      - a rank-5 image, an image with accumulators near 2^32 and below zero,
        and 22 steps of image, vector, ``RESULT_SHIFT``, ``TOL_ABS`` and
        ``TOL_REL`` with their block sums and causes
+   * - ``run_control/ctrl.hex``
+     - the 14 ``CTRL`` writes that the ports can set up (``RUN`` 0 and 1
+       while clearing, stopped, running and stopping, the last three with and
+       without a cause), with the model's outcome and response
    * - ``*/config.hex``
      - shift, tolerances and counts of the case
 
@@ -87,7 +97,9 @@ Monitors run in every test:
 
 A run prints ``BENCH PASS`` as its last line only when every check passed,
 and otherwise ``BENCH FAIL`` and an ``$error``. A watchdog ends a run after
-8 ms of simulated time. The twelve runs take about 3.3 s together in Verilator.
+8 ms of simulated time. The sign-off allows at most twelve runs, so both
+seeds of ``random`` are made in one run. The twelve runs took 3.1 s together
+in Verilator in the sign-off run under Surviving mutants.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +218,25 @@ and otherwise ``BENCH FAIL`` and an ``$error``. A watchdog ends a run after
        classes in order, and the AXI reset against ``TRIP_CAUSE`` and config
        writes while a cause is latched.
      - passes
+   * - C1
+     - ``start_refusal``
+     - ``ID`` reads 0x5A4C0002. Each write of ``run_control/ctrl.hex`` in the
+       state it names, with the malformed cause where a cause is set, against
+       its response, ``STATUS`` and ``TRIP_CAUSE``. Seven causes (limit,
+       mismatch, parity, missed, early, malformed, overrun) provoked at the
+       ports, one at a time, after one vector of a run that is then stopped.
+       The start over each ends with SLVERR. ``STATUS``, ``CTRL``,
+       ``TRIP_CAUSE``, ``BSUM_COUNT`` and ``VECTOR_COUNT`` read as before,
+       ``trip`` and the block-sum outputs do not change, and two vectors sent
+       after it give no sums and no count. After the cause's clear the start
+       runs a vector bit-exact. With the malformed and missed causes latched,
+       a clear of one and then of the other, each followed in the next
+       transfer by a start: SLVERR, then a run. ``RUN`` = 1 while running
+       with a cause latched gives OKAY and leaves the counters, the cause and
+       the block, whose sums over the write match the model.
+     - passes
    * - random start
-     - ``random`` (seeds 1 and 2)
+     - ``random`` (seeds 1 and 2, one run with ``+rounds=2``)
      - 300 to 3,300 cycles of random beats, AXI transfers and ``bs_ready``,
        then both resets at random lengths and offsets. Defaults afterwards
        and a bit-exact run.
@@ -217,9 +246,42 @@ and otherwise ``BENCH FAIL`` and an ``$error``. A watchdog ends a run after
      - see below
      - passes
 
-The status is that of Verilator 5.046 and of the team simulator in four
-states, on the RTL as it stands. The same runs also passed from random and
-all-ones register start states in Verilator, and with 38 more seeds of ``random``.
+The status is that of Verilator 5.046, in the sign-off run under Surviving
+mutants, and of the team simulator in four states, on the release 1.2 RTL.
+``start_refusal`` also passed in the team simulator from two random register
+start states and from all ones. The other runs passed from random and
+all-ones start states in Verilator, and with 38 more seeds of ``random``, on
+the release 1.1 RTL.
+
+The sequence cause cannot be set at the ports, so ``start_refusal`` leaves
+it to the fault bench. ``scan_out`` is not watched across a refused start,
+because the specification gives it no value in functional mode.
+
+Starts over a latched trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 refuses a start while any ``TRIP_CAUSE`` bit is set, so every
+directed start in the earlier runs had to be made with no cause latched. A
+copy of the testbench that read ``STATUS`` and ``TRIP_CAUSE`` before every
+``RUN`` = 1 write of the twelve runs showed that every directed start already
+comes with no cause latched (after a clear, a core
+reset or a run without a cause), so none needed a clear added. Only the
+random traffic of ``random`` starts over a latched cause (seed 2, twice with
+the early cause set), and that run checks no response. It now exercises the
+refusal, and is left as it is.
+
+On the release 1.1 RTL (``rtl/`` of that release, with this testbench),
+``signoff run signoff/sar_checker.toml --only bench`` fails three runs:
+
+- ``axi`` and ``resets``, on ``ID`` alone (0x5A4C0001)
+- ``start_refusal``, with 60 misses: ``ID``, the ``CTRL`` row of a start
+  while stopped with a cause (OKAY and a run), each of the seven refused
+  starts (OKAY, ``STATUS`` and ``CTRL`` running, the counters restarted,
+  sums streamed from the vectors sent after it), the starts after the
+  clears (``VECTOR_COUNT`` not 0, because the run was already going), and
+  the start after a clear that left the missed cause.
+
+The other nine pass there, as does ``RUN`` = 1 while running with a cause.
 
 Fault injection
 ---------------
@@ -233,6 +295,51 @@ must set the sequence cause, and a run without a fault must set none. It is
 run by the project's make target, not by sign-off. Each fault set the
 sequence cause, with mismatch and in four cases limit from the wrong reads
 (``TRIP_CAUSE`` 0x42 or 0x43).
+
+After each fault the run is stopped and every cause but the sequence cause is
+cleared. A start then ends with SLVERR, and a vector sent after it leaves
+``STATUS``, ``TRIP_CAUSE``, ``VECTOR_COUNT`` and ``trip`` as they were. After
+the sequence cause is cleared, the next start runs.
+
+The bench also covers the case of a cause set in the cycle in which a
+``RUN`` = 1 write is decided, which only a fault can bring about. It finds the
+deciding edge from ``u_regs.ctrl_write`` (3 cycles after the write's address
+is first valid), and forces the comparator's malformed input
+(``u_comparator.malformed``) high for exactly one cycle, in one of three
+places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Forced cycle
+     - Response
+     - Outcome
+   * - one before the deciding cycle, so that the cause is latched at the
+       decision
+     - SLVERR
+     - stopped, ``TRIP_CAUSE`` 0x20, ``trip`` high
+   * - the deciding cycle
+     - OKAY
+     - running, ``TRIP_CAUSE`` 0x20, ``trip`` high throughout
+   * - the first cycle of the run
+     - OKAY
+     - running, ``TRIP_CAUSE`` 0x20, ``trip`` high throughout
+
+A monitor over the whole bench counts every edge at which a ``TRIP_CAUSE``
+bit rises after a cycle in which ``STATUS`` read stopped
+(``u_regs.stopped``), which the specification rules out in operation. It must
+count exactly the two forced cases above. The main testbench cannot hold this
+as an assertion, because ``STATUS`` is seen only through reads. To give the
+monitor the hardest case, one more run lowers point 31's limit to 0 and
+requests the stop while the vector runs. The vector completes, its limit
+cause latches, and ``STATUS`` reads stopped only after that. Over the fault
+runs, their stops and this run, ``make fault-bench`` counted the two forced
+rises and no other.
+
+On the release 1.1 RTL the fault bench fails 20 checks, every one a start
+that should have been refused (the six starts over the sequence cause and
+the one with the cause forced a cycle early).
 
 Netlist simulations
 -------------------
@@ -321,10 +428,71 @@ Checks run on copies of the RTL:
 - Slot 0's gate clock inverted. ``spacing`` fails on a first beat one cycle
   after S (``TRIP_CAUSE 02, expected 00``).
 
-``signoff run signoff/sar_checker.toml --only bench,coverage,mutants`` on the
-RTL and this testbench: bench, coverage and mutants pass, with 28 of 30
-mutants caught (93.3%) and 20 of 20 in control logic, line coverage 99.3% and
-branch coverage 98.8%. The survivors are the two above.
+``signoff run signoff/sar_checker.toml --only
+lock,design,bench,coverage,mutants`` on the release 1.2 RTL and this
+testbench passes every check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - runs
+     - 12, all pass, 3.1 s of simulation together
+   * - line coverage
+     - 99.3% (885 of 891)
+   * - branch coverage
+     - 98.8% (327 of 331)
+   * - mutants over all modules
+     - 28 of 30 caught (93.3%), one more set aside by rule
+   * - mutants in control logic
+     - 20 of 20 caught
+
+The survivors are the two above. The draw put no mutant on the terms that
+release 1.2 added to the run request and the start refusal in
+``rtl/reg_file.sv``. Of three further draws (``--seed`` 1 to 3), which also
+pass the bars, seed 1 drew ``~cause_latched`` stuck at 1 in the run request,
+and ``start_refusal`` caught it. Each mutant of the new terms was also
+applied by hand to a copy of the RTL, and all twelve runs and the fault bench
+were made on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Mutant
+     - Runs that fail
+     - Fault bench
+   * - any latched cause (``|trip_cause``) stuck at 0
+     - ``start_refusal``
+     - fails
+   * - ``~cause_latched`` stuck at 1 in the run request
+     - ``start_refusal``
+     - fails
+   * - ``~cause_latched`` inverted in the run request
+     - all twelve
+     - fails
+   * - ``stopped & cause_latched`` stuck at 0 in the refusal
+     - ``start_refusal``
+     - fails
+   * - ``stopped`` inverted in that term
+     - ``start_refusal``
+     - fails
+   * - ``stopped`` stuck at 1 in that term
+     - ``start_refusal``
+     - passes
+   * - one bit of ``trip_cause`` stuck at 0 in the OR, bits 0 to 5 and 7
+     - ``start_refusal``
+     - passes, except bit 5
+   * - bit 6 (sequence) of ``trip_cause`` stuck at 0 in the OR
+     - none
+     - fails
+
+The bit 6 mutant changes the ports only once the sequence cause is set,
+which needs a fault inside the design, so only the fault bench catches it.
+The seeded draws left other survivors outside the change, which are not
+analysed here.
 
 In the release layout's sign-off run (signoff-649b240, ``runs/``) the draw
 set two mutants aside by rule and drew others in their place. It caught 29
@@ -356,3 +524,6 @@ Open items
   derives it. The fault bench checks the sequence cause but not its
   latency.
 - Two mutants survive, and neither changes a port (see Surviving mutants).
+- A start over the sequence cause alone is checked only by the fault bench,
+  which sign-off does not run.
+- The survivors of the three seeded mutant draws are not yet analysed.
