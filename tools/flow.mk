@@ -5,8 +5,9 @@ EQUIVALENCE_TOOL = eqcheck
 comma = ,
 
 # SYNTHESIS
-# $(1) output folder, $(2) lane count, $(3) sources
-synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+# $(1) output folder, $(2) lane count, $(3) sources, $(4) optional operator
+# choices of an earlier run to keep (synthesize -like)
+synthesize = SYNTH_LIKE=$(4) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 
 # LAYOUT
 # The stock flow runs on the layout tool in place of OpenROAD. Its tree
