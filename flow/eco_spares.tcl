@@ -19,6 +19,7 @@ global_route -start_incremental
 # eco_connect INSTANCE PIN NET moves any pin onto a net, which is made if it
 # does not exist. Every net that gains or loses a pin is routed again.
 set ::eco_touched {}
+set ::eco_spares_used {}
 
 proc eco_connect {instance pin net_name} {
   set block [ord::get_db_block]
@@ -26,8 +27,11 @@ proc eco_connect {instance pin net_name} {
   if {$inst eq "NULL"} { utl::error FLW 1010 "ECO: no instance $instance." }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { utl::error FLW 1011 "ECO: $instance has no pin $pin." }
+  # Only a name of the change's own (eco_*) makes a new net, so that a
+  # mistyped existing net stops the run.
   set net [$block findNet $net_name]
-  if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+  if {$net eq "NULL" && [string match eco_* $net_name]} { set net [odb::dbNet_create $block $net_name] }
+  if {$net eq "NULL"} { utl::error FLW 1016 "ECO: no net $net_name." }
   set old [$iterm getNet]
 
   # dont_touch on the spare and its tie nets, or on a port net, is lifted
@@ -81,8 +85,9 @@ proc eco_spare {kind near instance pin_nets} {
     }
   }
   if {$best eq "NULL"} { utl::error FLW 1013 "ECO: no free spare $kind is left." }
-  puts [format "ECO: %s (%s) for %s, %.1f um away" [$best getName] [[$best getMaster] getName] $instance \
-    [expr {double($best_distance) / [$block getDefUnits]}]]
+  set distance_um [expr {double($best_distance) / [$block getDefUnits]}]
+  puts [format "ECO: %s (%s) for %s, %.1f um away" [$best getName] [[$best getMaster] getName] $instance $distance_um]
+  lappend ::eco_spares_used [list [$best getName] [[$best getMaster] getName] $instance [format %.1f $distance_um]]
   foreach {pin net} $pin_nets { eco_connect [$best getName] $pin $net }
   return [$best getName]
 }
@@ -108,4 +113,12 @@ foreach net [dict values $::eco_touched] {
     utl::error FLW 1015 "ECO: net [$net getName] has no wire."
   }
 }
+# SPARES USED
+# Distance is along the routing axes, between cell centres, as the spare
+# check measures it.
+set record [open $::env(REPORTS_DIR)/6_0_eco_spares.tsv w]
+puts $record "spare\tcell\tnear\tdistance_um"
+foreach row $::eco_spares_used { puts $record [join $row "\t"] }
+close $record
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
