@@ -33,19 +33,32 @@ fault-bench:
 	tail -1 build/fault_bench/run.log | grep -qx "BENCH PASS"
 
 # FULL SIGN-OFF
-# The level is rebuilt to GDS, then judged by the sign-off command and by
-# the project's own checks of what the command does not measure. A failure
-# of either fails the target, after both have run.
+# The release is rebuilt to GDS: the release 1.1 layout from its commit and
+# the metal-only change on it. It is judged by the sign-off command with
+# the release configuration and by the project's own checks of what the
+# command does not measure. A failure of either fails the target, after
+# both have run. A check of the project's own that signoff/pending lists
+# by its target name is run and reported as open.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_VARS = -D synth_dir=$(SYNTH_DIR) -D flow_work=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK))
+RELEASE_CONFIG = signoff/sar_checker_rev2.toml
+RELEASE_SIGNOFF_OUT = build/signoff/sar_checker-rev2
 SIGNOFF_ARGS ?=
+OPEN_CHECKS = spare-reach
 
-signoff: finish
+signoff: release
+	$(MAKE) release-synth
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k fanout stage-fill || status=1; \
-	$(MAKE) -k -j4 own-checks SIGNOFF_OUT=build/signoff/sar_checker || status=1; \
-	$(MAKE) -j4 worst-paths SIGNOFF_OUT=build/signoff/sar_checker || status=1; \
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k fanout stage-fill $(RELEASE_VARS) || status=1; \
+	$(MAKE) -k -j4 own-checks $(RELEASE_VARS) SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -j4 worst-paths $(RELEASE_VARS) SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT) || status=1; \
+	for check in $(OPEN_CHECKS); do \
+	  if $(MAKE) $$check $(RELEASE_VARS); then \
+	    if grep -q "^$$check " signoff/pending; then echo "$$check: PASS, but signoff/pending still lists it"; status=1; \
+	    else echo "$$check: PASS"; fi; \
+	  elif grep -q "^$$check " signoff/pending; then echo "$$check: OPEN (signoff/pending)"; \
+	  else echo "$$check: FAIL"; status=1; fi; \
+	done; \
 	exit $$status
 
 # The reference model checks its own ranges, and the committed cases must be

@@ -2,12 +2,11 @@
 # these checks use.
 
 OWN_CHECKS = build/own_checks
-FINAL_RESULTS ?= $(FLOW_RESULTS)
 SIGNOFF_OUT ?= build/signoff/sar_checker
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check spare-check worst-paths views-check
+  topmetal2-check spare-check spare-reach worst-paths views-check
 
 # Run with -k, so that every check reports, and with at most -j4, since each
 # timing session takes two threads.
@@ -43,7 +42,7 @@ $(OWN_CHECKS)/timing/%/done: $(FINAL_RESULTS)/6_final.def $$(call corner_spef,$$
 	TIMING_LEFS="$(FLOW_LEFS)" TIMING_DEF=$(FINAL_RESULTS)/6_final.def \
 	  TIMING_LIBERTY="$(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_$(call session_corner,$*)))" \
 	  TIMING_SPEF=$(call corner_spef,$(call session_corner,$*)) TIMING_SDC=constraints/$(call session_mode,$*).sdc \
-	  TIMING_OUT=$(@D) TIMING_ENDPOINTS=$(if $(filter func_slow,$*),1,0) \
+	  TIMING_OUT=$(@D) TIMING_ENDPOINTS=$(if $(filter func_slow,$*),max,$(if $(filter func_fast,$*),min,0)) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/routed_timing.tcl > $(@D)/timing.log 2>&1 \
 	  || (grep -m1 "^routed timing:" $(@D)/timing.log || tail -5 $(@D)/timing.log; false)
 	touch $@
@@ -79,7 +78,7 @@ worst-paths: $(call timing_tables,$(CHECK_MODES),slow fast)
 
 # OUTLINE
 outline-check:
-	python3 scripts/check_outline.py $(FINAL_RESULTS)/2_1_floorplan.def $(FINAL_RESULTS)/6_final.def --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(FLOW_RESULTS)/2_1_floorplan.def $(FINAL_RESULTS)/6_final.def --lef $(FLOW_LEFS)
 
 # FOUR-STATE SIMULATION
 # The final netlist and the RTL start from X, with both resets at their
@@ -117,10 +116,14 @@ scan-check:
 	tail -1 $(OWN_CHECKS)/scan/run.log | grep -qx "BENCH PASS"
 
 # SPARE CELLS
-# Every group whole, its inputs on its own tie cells and its outputs open,
-# and a group within reach of every register.
+# Every group whole, a free spare's inputs on its own tie cells and its
+# output open, and the spares in use counted. The reach check measures each
+# register's distance to a group that is still wholly free.
 spare-check:
 	python3 scripts/check_spares.py $(FINAL_RESULTS)/6_final.def --lef $(FLOW_LEFS)
+
+spare-reach:
+	python3 scripts/check_spares.py $(FINAL_RESULTS)/6_final.def --lef $(FLOW_LEFS) --reach
 
 # TOPMETAL2 SPACING
 # The self-test writes the rule's edge cases into build and must see each

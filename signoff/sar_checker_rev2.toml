@@ -1,0 +1,55 @@
+include = "signoff/sar_checker.common.toml"
+name = "sar_checker-rev2"
+design = "$design_file"
+
+# Release 1.2: the release 1.1 layout, rebuilt from its commit, with the
+# change file eco/rev2.tcl made in metal alone on spare cells. The netlist
+# is compared with the synthesis of the RTL in rtl/.
+[vars]
+design_file = "design.json"
+synth_dir = "build/synth/rev2"
+flow_work = "build/release"
+variant = "eco_rev2"
+
+[files]
+synth = "$synth_dir/sar_checker.v"
+def = "$flow_work/results/ihp-sg13g2/sar_checker/$variant/6_final.def"
+gds = "$flow_work/results/ihp-sg13g2/sar_checker/$variant/6_final.gds"
+
+# FROZEN BASE
+# No spare flip-flop is used, so the clock tree is held too.
+[frozen]
+start = "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.2 changes metal and via layers only, on the taped-out release 1.1 layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# FAULTS OF THE CHANGE FILE
+[[fault]]
+name = "eco_refusal_unwired"
+patch = "tests/faults/eco_refusal_unwired.patch"
+build = "make eco ECO_CHANGES=eco/rev2.tcl"
+fails = "gatesim"
+needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.odb", "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.sdc"]
+
+[[fault]]
+name = "eco_cell_added"
+patch = "tests/faults/eco_cell_added.patch"
+command = "make eco ECO_CHANGES=eco/rev2.tcl"
+says = "so it is no longer metal-only"
+needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.odb", "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.sdc"]
