@@ -180,12 +180,13 @@ foreach macro [lsort [lmap cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 close $file
 
 # ENDPOINTS
-# The worst setup path to each endpoint, with the late clock arrival at its
-# launching register so that the path's own delay can be taken out.
-if {$::env(TIMING_ENDPOINTS)} {
+# The worst setup (max) or hold (min) path to each endpoint, with the late
+# clock arrival at its launching register so that the path's own delay can
+# be taken out.
+if {$::env(TIMING_ENDPOINTS) ne "0"} {
   set file [open $out/endpoints.tsv w]
   emit $file endpoint startpoint slack_ns arrival_ns launch_ns setup_ns
-  set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay $::env(TIMING_ENDPOINTS) -group_path_count 10000000 -endpoint_path_count 1]
   foreach end $ends {
     if {![$end is_check]} continue
     set start [get_property $end startpoint]
