@@ -54,7 +54,8 @@ def cone(cells, drivers, start_nets, depth):
         master, connections = cells[name]
         inputs = ", ".join(f"{p}={n}" for p, n in sorted(connections.items()) if p not in OUTPUT_PINS)
         stop = master.startswith(STOP_PREFIXES)
-        lines.append(f"{'  ' * level}{net} <- {name} ({master}{', register' if stop else ''}) {inputs}")
+        kind = "tie" if "tie" in master else "macro" if master.startswith("RM_") else "register"
+        lines.append(f"{'  ' * level}{net} <- {name} ({master}{', ' + kind if stop else ''}) {inputs}")
         if stop or name in seen or level >= depth:
             continue
         seen.add(name)
