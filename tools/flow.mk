@@ -27,26 +27,47 @@ layout_write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_TOOL) -exit -no_init flo
 layout_script = $(LAYOUT_TOOL) -exit -no_init $(1)
 
 # EQUIVALENCE
-# The placed netlist, scan chains stitched and scan_en held at 0, against
-# the RTL. The checker refuses a path through a link and inputs in its
-# working folder, so it runs in the real build folder with its inputs in in/.
+# A netlist of the layout, scan chains stitched and scan_en held at 0,
+# against the RTL. The checker refuses a path through a link and inputs in
+# its working folder, so it runs in the real folder with its inputs in in/.
 # The scan outputs come off the reference and off a copy of the netlist.
+# EQUIVALENCE_ODB names the layout, EQUIVALENCE_RTL the sources it was made
+# from (or those that a metal ECO of it follows), EQUIVALENCE_STAGES the
+# synthesis stages that guide the search and EQUIVALENCE_RECORD the copy
+# stage's record of that layout.
 EQUIVALENCE_DIR = $(realpath build)/equivalence
+EQUIVALENCE_ODB = $(FLOW_RESULTS)/3_place.odb
+EQUIVALENCE_RTL = $(RTL_FILES)
+EQUIVALENCE_STAGES = $(SYNTH_DIR)/stages
+EQUIVALENCE_RECORD = $(FLOW_REPORTS)/3_place_copies_final.tsv
 EQUIVALENCE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+equivalence_liberty = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIVALENCE_LIBS),'"'"'$(lib)'"'"'))
 
+# The checker pairs each register of the RTL with one register of the
+# netlist, so the layout's own register copies are taken out again as the
+# copy record lists them (single.v). The reference is proved against the
+# single netlist, and the single netlist against the layout's netlist with
+# each copy matched to its original, which holds for copies that power up
+# like their originals. Both jobs run, and only exit 0 of both passes.
 .PHONY: equivalence
 equivalence:
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	ODB_FILE=$(FLOW_RESULTS)/3_place.odb NETLIST_FILE=$(EQUIVALENCE_DIR)/placed_full.v \
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in/matches
+	ODB_FILE=$(EQUIVALENCE_ODB) NETLIST_FILE=$(EQUIVALENCE_DIR)/layout_full.v \
 	  $(LAYOUT_TOOL) -exit -no_init flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
-	python3 tools/drop_port.py $(EQUIVALENCE_DIR)/placed_full.v scan_out $(EQUIVALENCE_DIR)/in/placed.v
+	python3 tools/drop_port.py $(EQUIVALENCE_DIR)/layout_full.v scan_out $(EQUIVALENCE_DIR)/in/layout.v
+	python3 tools/copy_matches.py $(EQUIVALENCE_DIR)/in/layout.v $(EQUIVALENCE_RECORD) \
+	  $(EQUIVALENCE_DIR)/in/single.v $(EQUIVALENCE_DIR)/in/matches/hints.lec
 	$(SYNTHESIS_TOOL) ref --top sar_checker $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
-	sed 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIVALENCE_LIBS),'"'"'$(lib)'"'"'))|' tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
-	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
+	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/in/stages
+	sed 's|@LIBERTY@|$(equivalence_liberty)|' tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	sed 's|@LIBERTY@|$(equivalence_liberty)|' tools/eqcheck_copies.yaml > $(EQUIVALENCE_DIR)/copies_job.yaml
+	cd -P $(EQUIVALENCE_DIR) && { $(EQUIVALENCE_TOOL) --config job.yaml; rtl=$$?; \
+	  $(EQUIVALENCE_TOOL) --config copies_job.yaml; copies=$$?; \
+	  echo "equivalence: RTL against the single netlist exit $$rtl, single netlist against the layout exit $$copies"; \
+	  test $$rtl -eq 0 && test $$copies -eq 0; }
 
 # SIMULATION
 # The simulator runs a bench on the RTL with the kit's cell and SRAM models,
