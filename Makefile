@@ -52,6 +52,7 @@ signoff: release
 	$(MAKE) -k fanout stage-fill $(RELEASE_VARS) || status=1; \
 	$(MAKE) -k -j4 own-checks $(RELEASE_VARS) SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -j4 worst-paths $(RELEASE_VARS) SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) release-equivalence || status=1; \
 	for check in $(OPEN_CHECKS); do \
 	  if $(MAKE) $$check $(RELEASE_VARS); then \
 	    if grep -q "^$$check " signoff/pending; then echo "$$check: PASS, but signoff/pending still lists it"; status=1; \

@@ -40,16 +40,19 @@ figure = "cells_moved"
 max = 0
 
 # FAULTS OF THE CHANGE FILE
+# The gate simulation of the unwired change takes about 20 minutes in the
+# fault's copy, so it runs at a release.
 [[fault]]
 name = "eco_refusal_unwired"
 patch = "tests/faults/eco_refusal_unwired.patch"
-build = "make eco ECO_CHANGES=eco/rev2.tcl"
+build = "make release-eco"
 fails = "gatesim"
+release = true
 needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.odb", "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.sdc"]
 
 [[fault]]
 name = "eco_cell_added"
 patch = "tests/faults/eco_cell_added.patch"
-command = "make eco ECO_CHANGES=eco/rev2.tcl"
+command = "make release-eco"
 says = "so it is no longer metal-only"
 needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.odb", "$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.sdc"]
