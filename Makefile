@@ -62,6 +62,17 @@ signoff: release
 	done; \
 	exit $$status
 
+# RELEASE VIEWS AND TABLES
+# The hand-off views of the release, read back against its layout, and the
+# worst hold and setup at each memory's inputs from the sign-off's
+# parasitics.
+.PHONY: views-check memory-inputs
+views-check: views
+	$(MAKE) view-files-check $(RELEASE_VARS)
+
+memory-inputs:
+	$(MAKE) memory-inputs-table $(RELEASE_VARS) SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT)
+
 # The reference model checks its own ranges, and the committed cases must be
 # exactly what the generator writes today.
 model-check:

@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff/sar_checker
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check spare-check spare-reach worst-paths views-check
+  topmetal2-check spare-check spare-reach worst-paths view-files-check
 
 # Run with -k, so that every check reports, and with at most -j4, since each
 # timing session takes two threads.
@@ -62,7 +62,7 @@ routed-stage-fill: $(call timing_tables,func,slow)
 # timing at its corner, and each mode's written constraints against their
 # sources. The written constraints keep the port reference registers chosen
 # at the slow corner, so they are compared there.
-views-check: view-files
+view-files-check: view-files
 	python3 scripts/check_views.py lef --views $(VIEWS) --def $(FINAL_RESULTS)/6_final.def \
 	  --cell-lef $(filter-out %_tech.lef,$(FLOW_LEFS))
 	$(foreach corner,slow typ fast,python3 scripts/check_views.py timing --views $(VIEWS) --corner $(corner) \
@@ -135,8 +135,8 @@ topmetal2-check:
 # MEMORY INPUTS
 # The worst hold path into each memory at the fast corner and setup at the
 # slow corner, in functional mode, for the record.
-.PHONY: memory-inputs
-memory-inputs: $(call timing_tables,func,slow fast)
+.PHONY: memory-inputs-table
+memory-inputs-table: $(call timing_tables,func,slow fast)
 	awk -F'\t' 'FNR == 1 { next } NR == FNR { hold[$$1] = $$2 "\t" $$3; next } \
 	  { split(hold[$$1], fast, "\t"); printf "%-20s %9s  %-36s %9s  %s\n", $$1, fast[1], fast[2], $$4, $$5 }' \
 	  $(OWN_CHECKS)/timing/func_fast/memory_inputs.tsv $(OWN_CHECKS)/timing/func_slow/memory_inputs.tsv
