@@ -429,6 +429,6 @@ what it changes. Its status is that of the release that carries it.
        the block identifier. The testbench, the model's run-control table
        and the fault bench. The layout changes in metal alone, with 16
        spare cells (``eco/rev2.tcl``, runs/eco_1.2.rst).
-     - ``+test=start_refusal``, fault bench, sign-off ``equiv`` and
-       ``frozen``
-     - release 1.2
+     - ``+test=start_refusal``, fault bench, sign-off ``frozen``, ``rtl``
+       and ``gatesim``, the equivalence check of ``tools/``
+     - release 1.2; the sign-off's ``equiv`` is open (README, Status)

@@ -554,10 +554,23 @@ tree builder stops on a dont_touch flip-flop. The channel trees
 (``flow/clock_tree.tcl``) skip a register whose clock pin is tied.
 
 The spare check (``make spare-check``) reads the final DEF. It fails unless
-every group holds the whole mix in the cells above, every spare input is on
-a tie net of its own group that no other cell joins, every spare output is
-open, the groups are numbered without a gap, and every other scan flip-flop
-has a group within 150 um. It fails on a layout with one group removed.
+every group holds the whole mix in the cells above, the groups are numbered
+without a gap, every free spare has its inputs on a tie net of its own group
+that no other cell joins and its output open, and every spare in use drives
+a net. It counts the spares in use and the free ones of each kind, and fails
+on a layout with one group removed.
+
+The reach check (``make spare-reach``) measures, for every other scan
+flip-flop, the distance to the nearest group that is still wholly free. The
+distance runs along the routing axes, from the register's centre to the
+farthest cell of the group, as the ECO script measures a spare's distance,
+and the check fails beyond 150 um and lists by unit where. The groups were
+placed for 150 um in a straight line, which is up to 212 um along the axes,
+so the release 1.1 layout itself does not meet the reach along the axes:
+654 registers are farther than 150 um from a group, the farthest 210.7 um.
+After the release 1.2 change six groups are in part used, and 1212
+registers are more than 150 um from a wholly free group
+(``runs/eco_1.2.rst``). The item stands in ``signoff/pending``.
 
 A metal-only ECO uses the spares through ``flow/eco_spares.tcl``, on the
 final database. A change file in ``eco/`` names the kind of spare for each

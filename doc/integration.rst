@@ -23,6 +23,13 @@ commit 649b240, and from three runs on it:
 - the supply feed run, ir-feed-f4a8156 (``runs/ir_feed.rst``, section Release
   layout)
 
+Release 1.2 is the release 1.1 layout with change C1 made in metal alone
+(``runs/eco_1.2.rst``): a start over a latched trip is refused with SLVERR,
+and ``ID`` reads 0x5A4C0002. Its outline, pins, pin order, cells, clock tree
+and supply shapes are those of release 1.1, so every figure here holds for
+it unless a section says otherwise. Its views replace release 1.1's (section
+Hand-off views).
+
 Each section names the run that its figures come from. Where none is named,
 they come from the views.
 
@@ -330,7 +337,8 @@ The block holds 47 groups of spare cells for metal-only changes, 376 cells
 in all (47 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_and2_1``,
 ``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 141 ``sg13g2_tielo`` cells that
-tie their inputs low. Every register has a group within 150 um
+tie their inputs low. Every register has a group within 150 um in a
+straight line, and within 211 um along the routing axes
 (``doc/floorplan.rst``, section Spare cells). The cells are named
 ``spare_*`` and stand in the netlist, the DEF and the GDS, but have no
 function. Their outputs are open, and the spare flip-flops have their clock
@@ -340,15 +348,15 @@ cell counts above.
 A change is made by ``make eco ECO_CHANGES=eco/NAME.tcl``, which connects
 spares into the final database as the change file says, routes again only
 the nets that it touched, and writes the variant ``eco_NAME`` of the layout.
-``eco/NAME.toml`` judges that variant with the sign-off command, the base
-layout as its start, and fails if a cell was added, removed, resized or
-moved:
+A sign-off configuration of the change includes the block's limits, names
+the base layout's DEF as the start of ``[frozen]``, and fails if a cell was
+added, removed, resized or moved (``signoff/sar_checker_rev2.toml`` for
+release 1.2).
 
-    signoff run eco/NAME.toml -D variant=eco_NAME
-
-The script was run once on the spare-cell layout, with a change that
-connects one spare buffer into a net, and kept the base layers
-(``runs/spares.rst``).
+Release 1.2 used 16 spares of six groups (4 NOR2, 1 NAND2, 3 AND2, 4 OR2,
+4 MUX2) and no spare flip-flop, and changed Metal1 to Metal5 and Via1 to
+Via4. Every spare inverter, buffer and flip-flop is still free, and 41
+groups are wholly free (``runs/eco_1.2.rst``).
 
 Antennas at the edge
 --------------------
@@ -430,10 +438,11 @@ release 1.0), and it rests on that mixed corner.
 Hand-off views
 --------------
 
-``make`` builds the layout and then every view into
-``$(FLOW_WORK)/views`` (``build/flow/views``).
-``make -f Makefile.flow view-files FLOW_WORK=DIR`` builds the views of a
-layout that is already in ``DIR``.
+``make`` builds the release layout, which is the release 1.1 layout rebuilt
+from its commit with the release 1.2 change on it, and then every view into
+``build/release/views``. ``make -f Makefile.flow view-files FLOW_WORK=DIR
+FINAL_RESULTS=DIR/results/ihp-sg13g2/sar_checker/VARIANT`` builds the views
+of a layout that is already in ``DIR``.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +481,32 @@ shifted by that much.
 The release layout has no antenna diode, and OpenSTA reads the netlist with
 the SPEF without a warning. ``scripts/check_views.py`` checks the views
 against the layout (``runs/views.rst``).
+
+Release 1.2's views against release 1.1's (the views of the clean-checkout
+build of 3c9f8ee, ``runs/release_1.1.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against release 1.1
+   * - ``sar_checker.lef``, ``sar_checker_pins.txt``
+     - the same, byte for byte
+   * - ``sar_checker.gds``
+     - Metal1 to Metal5 and Via1 to Via4 changed, every other layer the same
+   * - ``sar_checker.v``
+     - 16 spare cells connected, 16 new nets
+   * - ``sar_checker.spef``
+     - the rerouted nets and their neighbours
+   * - ``sar_checker_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the same pins and arcs; delays and constraints move by up to 7 ps at
+       slow and 3 ps at fast, and by up to 39 ps at one point of one
+       typical table (``bs_data[2]``, clock to output, fall), since the
+       router moved clock and signal wires beside the changed nets
+   * - ``sar_checker_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the same delays and exceptions; the reference register of the port
+       delays is another one, since the mean clock arrival at the
+       registers moved by under 1 ps
+
+``make views-check`` passes on the release 1.2 views.

@@ -75,3 +75,7 @@ release-3c9f8ee,2026-12-26,3c9f8ee (clean checkout),GDS and sign-off,0.5411,0,0.
 ir-feed-6c60bf1,2026-12-26,6c60bf1,GDS and feed analysis,,,,,,,,stated feed: workload 0.169%/0.135% (flow R) 0.061%/0.053% (kit R); default activity 233.6 mW 1.320%/2.494% (flow R) 1.124%/1.167% (kit R); PASS
 grt-ongrid,2026-12-26,2a7131a with the rail via stacks on the routing tracks (-ongrid Metal2 to Metal5),GDS,,,,13 tracks on 12 edges,0,,,flow only; not used
 grt-min-width,2026-12-26,2a7131a with minimum-width metal in the rail via stacks (-min_width_layers Metal2 to Metal5),GDS,,,,6 tracks on 6 edges,0,,,flow only; vertical resources +4%; the 6 left are horizontal edges beside strap pairs (5) and in the input unit (1); not signed off and not used
+equiv-rev2-synthesis,2026-12-26,working tree of a1af0e5 (change C1),equivalence of the release 1.1 layout and the ECO layout against three syntheses of the new RTL,,,,,,,,"plain synthesis, with release 1.1's operator choices (44 of 46 operators followed) and with the two changed keys carried over (46 of 46): each leaves the same 42 registers of lane 1's products undecided; against release 1.1's synthesis all but the 7 changed registers proved in 43 s"
+eco-rev2-first-order,2026-12-26,working tree before 7c23142,ECO variant,0.640,0,0.103,,0,,,"change file with the cause tree first: run-request mux 229 um away; touched paths -1.42 ns at slow with the router's parasitics (final order: -1.10 ns); not used"
+rev2-working,2026-12-26,working tree of 96d186d,GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make signoff --record: frozen PASS (0 cells added removed resized moved; 50 nets rerouted); equiv OPEN (tool row); faults FAIL (the change file's faults ran in build/flow, fixed in 858e6ee); spare reach open"
+release-1.2,2026-12-26,60a8aff (clean checkout),GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN 30 checks passed and equiv open (tool row); base matched release 1.1's checksums; every own check passes but the spare reach (open); equivalence check of tools/ EQUIVALENT; runs/signoff.csv unchanged (runs/release_1.2.rst)"
