@@ -245,6 +245,10 @@ counts 50 nets rerouted, since the router also moved three neighbours.
    layers with changed shapes: 9
    supply nets: unchanged (63129 lines)
 
+On the base GDS against itself the script lists no layer, and with one
+supply wire of the patched DEF moved by 0.1 um it reads ``supply nets:
+CHANGED`` and exits 1.
+
 The change costs nine masks: Metal1 to Metal5 and Via1 to Via4. Metal1
 changes only by the pads of new Via1 cuts. TopVia1, TopMetal1 and every base
 layer are unchanged, and so is every supply net.

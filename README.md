@@ -99,9 +99,18 @@ moved, and two faults of the change file (`runs/eco_1.2.rst`).
 The worst setup and hold slack are those of release 1.1. The changed paths
 in the register file lost up to 1.2 ns and keep at least 1.6 ns.
 
-Release 1.2 is commit 60a8aff. On a clean checkout of it, `make signoff
-SIGNOFF_ARGS=--record`, `signoff run signoff/sar_checker_rev2.toml
---release` and `make views-check` were run (`runs/release_1.2.rst`).
+Release 1.2 is commit 60a8aff; the commits after it add records and
+documentation only. On a clean checkout of it (run release-1.2,
+`runs/release_1.2.rst`):
+
+- `make signoff SIGNOFF_ARGS=--record` (25 min 43 s): SIGNOFF OPEN, 30
+  checks passed and `equiv` open on its `tool:` row; every own check passes
+  but the spare reach, which is open; the equivalence check of `tools/`
+  answers EQUIVALENT; `runs/signoff.csv` unchanged; exit 0
+- `signoff run signoff/sar_checker_rev2.toml --release` (25 min 12 s):
+  SIGNOFF FAIL on `equiv` alone, since a release admits no open item; 31
+  checks passed, the 13 faults and the 18 recorded figures among them
+- `make views-check` (3 min 38 s): PASS
 
 | Release | Commit | Layout | Record |
 |---|---|---|---|
