@@ -1,7 +1,7 @@
 Release 1.2: change C1 in metal alone (eco/rev2.tcl)
 ===================================================
 
-Release 1.1 (commit 3c9f8ee) was taped out as the base for later changes in
+Release 1.1 (commit 3c9f8ee) is the tape-out base for later changes in
 metal. Change C1 (``doc/design_review.rst``) came after it:
 
 - a ``CTRL`` write of ``RUN`` = 1 while the checker is stopped and the

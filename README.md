@@ -76,7 +76,7 @@ extracted parasitics).
 ## Release 1.2
 
 Release 1.2 carries change C1 (`doc/design_review.rst`), made in metal alone
-on the taped-out release 1.1 layout:
+on the release 1.1 layout, the tape-out base:
 
 - a `CTRL` write of `RUN` = 1 while the checker is stopped, with any
   `TRIP_CAUSE` bit set, changes nothing and ends with SLVERR; the host must
