@@ -5,9 +5,8 @@ EQUIVALENCE_TOOL = eqcheck
 comma = ,
 
 # SYNTHESIS
-# $(1) output folder, $(2) lane count, $(3) sources, $(4) optional operator
-# choices of an earlier run to keep (synthesize -like)
-synthesize = SYNTH_LIKE=$(4) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+# $(1) output folder, $(2) lane count, $(3) sources
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 
 # LAYOUT
 # The stock flow runs on the layout tool in place of OpenROAD. Its tree
@@ -68,6 +67,20 @@ equivalence:
 	  $(EQUIVALENCE_TOOL) --config copies_job.yaml; copies=$$?; \
 	  echo "equivalence: RTL against the single netlist exit $$rtl, single netlist against the layout exit $$copies"; \
 	  test $$rtl -eq 0 && test $$copies -eq 0; }
+
+# A synthesized netlist, which has neither scan chains nor register copies,
+# against the RTL in one job.
+EQUIVALENCE_NETLIST =
+.PHONY: netlist-equivalence
+netlist-equivalence:
+	test -f "$(EQUIVALENCE_NETLIST)" || (echo "netlist equivalence: no netlist '$(EQUIVALENCE_NETLIST)'"; false)
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	python3 tools/drop_port.py $(EQUIVALENCE_NETLIST) scan_out $(EQUIVALENCE_DIR)/in/single.v
+	$(SYNTHESIS_TOOL) ref --top sar_checker $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/in/stages
+	sed 's|@LIBERTY@|$(equivalence_liberty)|' tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd -P $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
 
 # SIMULATION
 # The simulator runs a bench on the RTL with the kit's cell and SRAM models,

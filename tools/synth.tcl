@@ -43,15 +43,7 @@ set_dont_touch $clock_gates
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
 # SYNTHESIS
-# After a small change of the RTL, SYNTH_LIKE names the operator choices of
-# the earlier run, so that the new netlist keeps the old one's operators and
-# can be proved against its layout.
-if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
-  synthesize -effort high -stages $out_dir/stages -like $::env(SYNTH_LIKE)
-} else {
-  synthesize -effort high -stages $out_dir/stages
-}
-report_choices > $out_dir/choices.txt
+synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.txt
