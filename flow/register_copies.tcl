@@ -442,14 +442,6 @@ foreach inst $registers {
   }
   move_onto $copy $far_centre
   move_inverters $far
-
-  # Placement can leave the register between the two parts and far from
-  # both. It then moves onto the part that it keeps, as a copy does.
-  set near_centre [loads_centroid $near]
-  if {[distance [inst_centre $inst] $near_centre] > $near_limit} {
-    move_onto $inst $near_centre
-    move_inverters $near
-  }
   dict set record [$copy getName] [list 0 - -]
   lappend actions [list added [$inst getName] $copy "placed timing"] [list kept [$inst getName] $inst "placed timing"]
   incr added

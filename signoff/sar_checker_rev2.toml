@@ -2,13 +2,16 @@ include = "signoff/sar_checker.common.toml"
 name = "sar_checker-rev2"
 design = "$design_file"
 
-# Release 1.2: the release 1.1 layout, rebuilt from its commit, with the
-# change file eco/rev2.tcl made in metal alone on spare cells. The netlist
-# is compared with the synthesis of the RTL in rtl/.
+# Release 1.2: the frozen release 1.1 layout with change C1 made in metal
+# alone on spare cells (eco/rev2.tcl). The design is the patched copy that
+# make writes into build/eco_rev2 from the frozen design and the patches in
+# eco/. The netlist is compared with the ECO synthesis: the release 1.1
+# synthesis with the logic in front of the registers that C1 changes taken
+# from a synthesis of the copy.
 [vars]
-design_file = "design.json"
+design_file = "build/eco_rev2/design.json"
 synth_dir = "build/synth/rev2"
-flow_work = "build/release"
+flow_work = "build/flow"
 variant = "eco_rev2"
 
 [files]
