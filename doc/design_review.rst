@@ -401,6 +401,51 @@ commit. The status of rows R32 to R35 is that of the release 1.1 layout.
        0.075 ns at sign-off.
      - sign-off ``slack``, memory hold table in each stage report
      - passed
+   * - R36
+     - Release 1.2 held its new RTL in ``rtl/`` and rebuilt the frozen
+       release 1.1 layout from that release's commit in the git history,
+       so ``make signoff`` stopped on a shallow clone, and the frozen
+       design's RTL and tests were no longer in the checkout.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``design.json`` and
+       the layout scripts hold release 1.1's content again, and ``make``
+       builds and checks the release 1.1 layout from them. Change C1's RTL,
+       model, testbench and case edits are patches in ``eco/``, which make
+       applies to a copy in ``build/eco_rev2`` and stops with a message on
+       a patch that no longer applies.
+     - base checksums (``eco/release_1.1.sha256``), ``make eco-bench`` in
+       CI, release 1.2.1 run from a clone of depth 1
+     - passed: release 1.2.1 built and signed off from a clone of depth 1 (run release-1.2.1)
+   * - R37
+     - Release 1.2's ``equiv`` compared the patched layout with a fresh
+       synthesis of the patched RTL and left 42 registers undecided in two
+       multipliers that C1 does not touch. The three syntheses tried
+       varied only the operator choices, so the item's ``tool:`` row was
+       not shown to be the command's fault.
+     - serious
+     - The new read of ``trip_cause`` makes synthesis recode the other
+       operand of lane 1's products (``runs/eco_equivalence_1.2.1.rst``).
+       The sign-off now compares the layout with an ECO synthesis: release
+       1.1's synthesis with the cones of the 7 changed registers taken from
+       a synthesis of the patched RTL (``scripts/eco_netlist.py``), which
+       the equivalence check of ``tools/`` proves equal to the patched RTL.
+       The ``tool:`` row is removed.
+     - sign-off ``equiv`` and ``rtl`` with ``signoff/sar_checker_rev2.toml``;
+       ``make release-equivalence``, which fails with a register left out
+     - passed: ``equiv`` 6 of 6 items, every register decided (run release-1.2.1)
+   * - R38
+     - The spare groups were placed for 150 um in a straight line, but a
+       spare is wired along the routing axes: on the release 1.1 layout 654
+       registers are more than 150 um from a group measured that way
+       (farthest 210.7 um), and after C1 1212 are more than 150 um from a
+       wholly free group. Global routing still ends with 8 tracks of
+       overflow (R34). Both belong to the base placement.
+     - minor
+     - Not mended on the frozen layout, whose placement a metal-only
+       change can't move. :doc:`floorplan` (Spare cells) gives the number
+       of groups that a later base needs.
+     - ``make spare-reach``, global-route overflow of the stage's last route
+     - open: listed in ``signoff/pending``
 
 Changes after release
 ---------------------
@@ -424,11 +469,13 @@ what it changes. Its status is that of the release that carries it.
        ``TRIP_CAUSE`` bit set, changes nothing and ends with SLVERR. The
        other rows of the ``CTRL`` table stand.
      - :doc:`specification` (Run control) and :doc:`interface` (``ID``,
-       the ``CTRL`` table and Where requests meet). ``rtl/reg_file.sv``:
-       the run request and the start refusal read any latched cause, and
-       the block identifier. The testbench, the model's run-control table
-       and the fault bench. The layout changes in metal alone, with 16
-       spare cells (``eco/rev2.tcl``, runs/eco_1.2.rst).
-     - ``+test=start_refusal``, fault bench, sign-off ``frozen``, ``rtl``
-       and ``gatesim``, the equivalence check of ``tools/``
-     - release 1.2; the sign-off's ``equiv`` is open (README, Status)
+       the ``CTRL`` table and Where requests meet). The register file
+       (``eco/rev2_rtl.patch``): the run request and the start refusal read
+       any latched cause, and the block identifier. The testbench, the
+       model's run-control table, the cases and the fault bench
+       (``eco/rev2_tb.patch``, ``eco/rev2_model.patch``,
+       ``eco/rev2_cases.patch``). The layout changes in metal alone, with
+       16 spare cells (``eco/rev2.tcl``, runs/eco_1.2.rst).
+     - ``+test=start_refusal``, fault bench, sign-off ``frozen``, ``rtl``,
+       ``equiv`` and ``gatesim``, the equivalence check of ``tools/``
+     - release 1.2; release 1.2.1 passes the sign-off command at both levels, the spare reach open (run release-1.2.1, README)

@@ -572,6 +572,37 @@ After the release 1.2 change six groups are in part used, and 1212
 registers are more than 150 um from a wholly free group
 (``runs/eco_1.2.rst``). The item stands in ``signoff/pending``.
 
+A later base has to place its groups for the reach along the axes, and with
+a margin, since a change that uses part of a group leaves its registers to
+the next wholly free one. A study on the release 1.1 register positions
+(run spares-count-1.1, ``runs/spares_count.rst``), with each group whole on
+one row and measured to its farthest cell as the check does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Groups needed, 150 um along the axes
+     - Lower bound
+     - Best cover found
+     - Greedy cover
+   * - one group in reach of every register
+     - 40
+     - 46
+     - 65
+   * - two groups in reach (one may be used by a change)
+     - 80
+     - 94
+     - 126
+
+The lower bound is a set of registers that lie pairwise so far apart that no
+group reaches two of them. With 10 um kept in hand, as the present groups
+were planned, the best covers found need 61 and 107 groups. A later base of
+this floorplan should therefore plan about 110 groups, twice today's 47,
+placed by a cover of the register positions rather than on a lattice: a
+45-degree lattice of 150 um reach snapped to the rows needed 81 groups and
+still left 8 registers out of reach.
+
 A metal-only ECO uses the spares through ``flow/eco_spares.tcl``, on the
 final database. A change file in ``eco/`` names the kind of spare for each
 change, the instance that it should stand near and the nets for its pins

@@ -28,7 +28,9 @@ Release 1.2 is the release 1.1 layout with change C1 made in metal alone
 and ``ID`` reads 0x5A4C0002. Its outline, pins, pin order, cells, clock tree
 and supply shapes are those of release 1.1, so every figure here holds for
 it unless a section says otherwise. Its views replace release 1.1's (section
-Hand-off views).
+Hand-off views). Release 1.2.1 builds the same layout from the frozen
+release 1.1 design and the change's patches, and its views equal release
+1.2's file for file (the GDS without its write dates).
 
 Each section names the run that its figures come from. Where none is named,
 they come from the views.
@@ -439,8 +441,8 @@ Hand-off views
 --------------
 
 ``make`` builds the release layout, which is the release 1.1 layout rebuilt
-from its commit with the release 1.2 change on it, and then every view into
-``build/release/views``. ``make -f Makefile.flow view-files FLOW_WORK=DIR
+from the frozen design in the checkout with the release 1.2 change on it,
+and then every view into ``build/flow/views``. ``make -f Makefile.flow view-files FLOW_WORK=DIR
 FINAL_RESULTS=DIR/results/ihp-sg13g2/sar_checker/VARIANT`` builds the views
 of a layout that is already in ``DIR``.
 
@@ -509,4 +511,10 @@ build of 3c9f8ee, ``runs/release_1.1.rst``):
        delays is another one, since the mean clock arrival at the
        registers moved by under 1 ps
 
-``make views-check`` passes on the release 1.2 views.
+``make views-check`` passes on the release 1.2 views. It also compares the
+layout and views with the checksums of release 1.2's files
+(``eco/release_1.2.sha256``), which release 1.2.1 matches in all 16: the
+final DEF, database, netlist, SPEF and GDS of the change, and the eleven
+views. The GDS files are compared without the write dates in their
+library and structure headers, the only bytes in which two writes of the
+same layout differ.

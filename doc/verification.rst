@@ -9,6 +9,18 @@ the test cases. The testbench drives the block through its ports only and
 compares every result, block sum, trip cause and trip time with the model or
 with the rules of the interface.
 
+The checkout holds the frozen design of release 1.1: ``rtl/``, ``tb/``,
+``model/``, ``tests/cases/`` and ``design.json`` are that release's, with
+ten directed runs and ``random`` at seeds 1 and 2. Release 1.2's change C1
+adds to the model, the testbench and the cases as patches
+(``eco/rev2_model.patch``, ``eco/rev2_tb.patch``, ``eco/rev2_cases.patch``,
+beside ``eco/rev2_rtl.patch``), which ``make eco-copy`` applies to a copy in
+``build/eco_rev2``. This document describes the patched testbench and model,
+the released ones, unless it names release 1.1. Both are run on every
+landing: ``make test`` runs the frozen design's model check, cases, bench,
+mutants and fault bench, and ``make eco-bench`` (part of ``make test``) the
+same for the copy, the bench through ``signoff/sar_checker_rev2.toml``.
+
 Reference model
 ---------------
 
@@ -450,8 +462,8 @@ testbench passes every check:
      - 20 of 20 caught
 
 The survivors are the two above. The draw put no mutant on the terms that
-release 1.2 added to the run request and the start refusal in
-``rtl/reg_file.sv``. Of three further draws (``--seed`` 1 to 3), which also
+release 1.2 added to the run request and the start refusal in the
+register file (``eco/rev2_rtl.patch``). Of three further draws (``--seed`` 1 to 3), which also
 pass the bars, seed 1 drew ``~cause_latched`` stuck at 1 in the run request,
 and ``start_refusal`` caught it. Each mutant of the new terms was also
 applied by hand to a copy of the RTL, and all twelve runs and the fault bench

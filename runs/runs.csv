@@ -79,3 +79,9 @@ equiv-rev2-synthesis,2026-12-26,working tree of a1af0e5 (change C1),equivalence 
 eco-rev2-first-order,2026-12-26,working tree before 7c23142,ECO variant,0.640,0,0.103,,0,,,"change file with the cause tree first: run-request mux 229 um away; touched paths -1.42 ns at slow with the router's parasitics (final order: -1.10 ns); not used"
 rev2-working,2026-12-26,working tree of 96d186d,GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make signoff --record: frozen PASS (0 cells added removed resized moved; 50 nets rerouted); equiv OPEN (tool row); faults FAIL (the change file's faults ran in build/flow, fixed in 858e6ee); spare reach open"
 release-1.2,2026-12-26,60a8aff (clean checkout),GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN 30 checks passed and equiv open (tool row); base matched release 1.1's checksums; every own check passes but the spare reach (open); equivalence check of tools/ EQUIVALENT; runs/signoff.csv unchanged (runs/release_1.2.rst)"
+eco-synth-E1,2026-12-26,rtl/ of eb168df (change C1) with release 1.1's operator choices,synthesis and equiv of the release 1.2 layout,,,,,,423876,29766,"-like with lane 1's entries re-keyed and their A and B arrival groups swapped: the same 42 registers undecided in 633 s (runs/eco_equivalence_1.2.1.rst)"
+eco-synth-A3,2026-12-26,rtl/ of eb168df with the four stage-1 Hermitian products as release 1.1's cells,synthesis and equiv of the release 1.2 layout,,,,,,424423,29849,"3590 of 3590 registers proved in 25 s; not taken: a generated gate-level file beside the RTL (runs/eco_equivalence_1.2.1.rst)"
+eco-synth-try,2026-12-26,working tree of e722c0f,ECO synthesis and equiv of the release 1.2 layout,,,,,,,29802,"release 1.1 synthesis with 7 registers' cones from the patched synthesis: equiv 6 of 6 in 20 s, rtl 7 of 7; tools/ equivalence EQUIVALENT in 43 s, NOT-EQUIVALENT with host_error left out"
+signoff-n-e722c0f,2026-12-26,working tree of e722c0f,GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make -n signoff: recursive make lines ran the sign-off command for real, the own checks only as text; faults FAIL on both levels because the fault commands inherited -n; every other check passed on both levels, equiv included; not a sign-off"
+spares-count-1.1,2026-12-26,final DEF of release 1.1 (build of e722c0f),study of spare groups,,,,,,,,"groups for 150 um along the axes to every register: bound 40, best cover 46, greedy 65; two in reach: 80, 94, 126; script outside the repository (runs/spares_count.rst)"
+release-1.2.1,2026-12-26,6f2cbd0 (clone of depth 1),GDS and sign-off of both levels,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS on the frozen design (30) and on release 1.2 (31, equiv decided on the ECO synthesis); own checks pass but the spare reach (open); --release: PASS on both (31 and 32 checks, faults 11 and 13, record 18 and 18); views-check PASS, 16 of 16 files equal release 1.2 (runs/release_1.2.1.rst)"

@@ -28,6 +28,6 @@ sar_checker-rev2,max_delays_ns,47.272
 sar_checker-rev2,period_ns,7.272
 sar_checker-rev2,power_mw,23.2537
 sar_checker-rev2,setup_slack_ns,0.54108
-sar_checker-rev2,synth_cells,29766
+sar_checker-rev2,synth_cells,29794
 sar_checker-rev2,timed_endpoints,26430
 sar_checker-rev2,wire_length_um,2.05669e+06
