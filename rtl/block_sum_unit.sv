@@ -145,11 +145,18 @@ module block_sum_unit (
   assign old_parity_bad = ~(^mem_dout[15:0]) | ~(^mem_dout[31:16]) | ~(^mem_dout[47:32]) | ~(^mem_dout[63:48]);
 
   // The addend is channel A's result for the first word and channel B's for the second.
-  always_ff @(posedge clk) begin
-    if (phase[1] | phase[2]) begin
-      addend[11:0] <= take_b_copy0 ? result_b[11:0] : result_a[11:0];
-      addend[23:12] <= take_b_copy1 ? result_b[23:12] : result_a[23:12];
-    end
+  logic addend_clk;
+
+  clock_gate u_addend_gate (
+    .clk       (clk),
+    .enable    (phase[1] | phase[2]),
+    .scan_en   (scan_en),
+    .gated_clk (addend_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    addend[11:0] <= take_b_copy0 ? result_b[11:0] : result_a[11:0];
+    addend[23:12] <= take_b_copy1 ? result_b[23:12] : result_a[23:12];
   end
 
   assign field0_sum = {1'b0, old_sum[14:0]} + {1'b0, addend[14:0]};
@@ -342,13 +349,21 @@ module block_sum_unit (
   end
 
   // BLOCK COUNT
+  logic count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (run_start | (phase[7] & (point == 5'd31)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       bsum_count <= 16'd0;
     end else if (run_start) begin
       bsum_count <= 16'd0;
-    end else if (phase[7] & (point == 5'd31)) begin
+    end else begin
       bsum_count <= block_last ? 16'd0 : bsum_count + 16'd1;
     end
   end

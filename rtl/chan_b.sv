@@ -357,11 +357,21 @@ module chan_b
 
   // SCALE
   // RESULT_SHIFT is static during a run, so local copies of it and its saturation mask can follow it a
-  // cycle late.
+  // cycle late. They are clocked only when the register differs from them, and during reset so that
+  // a simulation that starts in reset loads them.
   logic [2:0][4:0] b_shift_copy;                // one per result byte
   logic [38:0]     b_sat_mask;
 
-  always_ff @(posedge clk) begin
+  logic shift_copy_clk;
+
+  clock_gate u_shift_copy_gate (
+    .clk       (clk),
+    .enable    ((shift != b_shift_copy[0]) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (shift_copy_clk)
+  );
+
+  always_ff @(posedge shift_copy_clk) begin
     b_shift_copy <= {3{shift}};
     b_sat_mask <= saturation_mask(shift);
   end

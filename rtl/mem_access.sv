@@ -150,12 +150,13 @@ module mem_access (
 
   // HOST COMPLETION
 
-  // The read data register follows the selected macro every cycle and is taken with mem_done.
+  // The read data register takes the selected macro's word in the last read stage, with mem_done.
   logic [2:0]  target_q;
   logic        half_q;
   logic        write_stage;
   logic [2:0]  read_stage;
   logic [63:0] read_word;
+  logic        rdata_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,7 +165,6 @@ module mem_access (
       write_stage <= 1'b0;
       read_stage <= 3'd0;
       mem_done <= 1'b0;
-      mem_rdata <= 32'd0;
     end else begin
       if (start_access) begin
         target_q <= mem_target;
@@ -173,6 +173,20 @@ module mem_access (
       write_stage <= start_access & mem_write;
       read_stage <= {read_stage[1:0], start_access & ~mem_write};
       mem_done <= write_stage | read_stage[2];
+    end
+  end
+
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (read_stage[2] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_rdata <= 32'd0;
+    end else begin
       mem_rdata <= half_q ? read_word[63:32] : read_word[31:0];
     end
   end

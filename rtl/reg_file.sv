@@ -253,21 +253,34 @@ module reg_file (
   logic        low_all_ones;
   logic [31:0] vector_count;
 
+  logic count_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector_count_low <= 16'd0;
-      vector_count_high <= 16'd0;
       low_all_ones <= 1'b0;
     end else begin
       low_all_ones <= (vector_count_low == 16'hFFFF);
-      if (run_start_copy2) begin
-        vector_count_low <= 16'd0;
-        vector_count_high <= 16'd0;
-      end else if (vector_start) begin
-        vector_count_low <= vector_count_low + 16'd1;
-        if (low_all_ones) begin
-          vector_count_high <= vector_count_high + 16'd1;
-        end
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (run_start_copy2 | vector_start | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_count_low <= 16'd0;
+      vector_count_high <= 16'd0;
+    end else if (run_start_copy2) begin
+      vector_count_low <= 16'd0;
+      vector_count_high <= 16'd0;
+    end else begin
+      vector_count_low <= vector_count_low + 16'd1;
+      if (low_all_ones) begin
+        vector_count_high <= vector_count_high + 16'd1;
       end
     end
   end
@@ -313,6 +326,8 @@ module reg_file (
   // A request is taken once, and the acknowledge stays up until the slave lowers the request.
   logic memory_wait;
   logic host_refused;
+  logic rdata_load;
+  logic rdata_clk;
 
   assign host_refused = (is_memory & ~stopped) | ~(is_memory | is_register) | config_error | start_refused;
 
@@ -321,7 +336,6 @@ module reg_file (
       host_busy <= 1'b0;
       host_ack <= 1'b0;
       host_error <= 1'b0;
-      host_rdata <= 32'd0;
       memory_wait <= 1'b0;
       mem_request <= 1'b0;
     end else begin
@@ -334,17 +348,36 @@ module reg_file (
         end else begin
           host_ack <= 1'b1;
           host_error <= host_refused;
-          host_rdata <= (host_write | host_refused) ? 32'd0 : read_value;
         end
       end else if (memory_wait & mem_done) begin
         memory_wait <= 1'b0;
         host_ack <= 1'b1;
         host_error <= 1'b0;
-        host_rdata <= host_write ? 32'd0 : mem_rdata;
       end else if (host_ack & ~host_req) begin
         host_busy <= 1'b0;
         host_ack <= 1'b0;
       end
+    end
+  end
+
+  // READ DATA
+
+  assign rdata_load = accept ? ~(is_memory & ~host_refused) : (memory_wait & mem_done);
+
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (rdata_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= 32'd0;
+    end else if (accept) begin
+      host_rdata <= (host_write | host_refused) ? 32'd0 : read_value;
+    end else begin
+      host_rdata <= host_write ? 32'd0 : mem_rdata;
     end
   end
 

@@ -405,6 +405,7 @@ module sar_checker #(
   // Host-written macros take the 32-bit write data on both halves, and the mask picks one.
   sram_256x64 u_mat_a0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (mat0_read),
     .write      (mat0_write),
     .addr       (mat0_addr),
@@ -415,6 +416,7 @@ module sar_checker #(
 
   sram_256x64 u_mat_a1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (mat1_read),
     .write      (mat1_write),
     .addr       (mat1_addr),
@@ -425,6 +427,7 @@ module sar_checker #(
 
   sram_256x64 u_eig_b0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (eig0_read),
     .write      (eig0_write),
     .addr       (eig0_addr),
@@ -435,6 +438,7 @@ module sar_checker #(
 
   sram_256x64 u_eig_b1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (eig1_read),
     .write      (eig1_write),
     .addr       (eig1_addr),
@@ -445,6 +449,7 @@ module sar_checker #(
 
   sram_64x64 u_wlim (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (wlim_port_read),
     .write      (wlim_write),
     .addr       (wlim_port_addr),
@@ -455,6 +460,7 @@ module sar_checker #(
 
   sram_64x64 u_prod0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (prod0_read),
     .write      (prod0_write),
     .addr       ({2'b00, prod0_addr}),
@@ -465,6 +471,7 @@ module sar_checker #(
 
   sram_64x64 u_prod1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (prod1_read),
     .write      (prod1_write),
     .addr       ({2'b00, prod1_addr}),
@@ -475,6 +482,7 @@ module sar_checker #(
 
   sram_64x64 u_bsum (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (bsum_read),
     .write      (bsum_write),
     .addr       (bsum_addr),

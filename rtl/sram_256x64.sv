@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM macro with its read data captured at the macro edge.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -38,7 +39,23 @@ module sram_256x64 (
   );
 
   // READ CAPTURE
+  // The macro holds its output from one read to the next, so the capture register is clocked only in
+  // the cycle after a read.
+  logic read_q;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_q <= read;
+  end
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_q),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     dout_q <= dout;
   end
 
