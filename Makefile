@@ -5,6 +5,7 @@
 include Makefile.flow
 include scripts/checks.mk
 include scripts/ir_feed.mk
+include scripts/power.mk
 
 SIGNOFF_CONFIG = signoff/sar_checker.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def

@@ -26,6 +26,13 @@ top = "sar_checker_fault_tb"
 files = ["tb/fault/sar_checker_fault_tb.sv"]
 defines = ["NO_HIERARCHY"]
 
+# POWER
+# The chip's budget for this block on the workload, 10% below release 2.0's
+# 23.66 mW.
+[[goal]]
+figure = "power_mw"
+max = 21.3
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
