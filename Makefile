@@ -34,7 +34,8 @@ fault-bench:
 	tail -1 build/fault_bench/run.log | grep -qx "BENCH PASS"
 
 # FULL SIGN-OFF
-# The level is rebuilt to GDS, then judged by the sign-off command and by
+# The level is rebuilt to GDS and its abstract written (a fault of the
+# sign-off damages it), then judged by the sign-off command and by
 # the project's own checks of what the command does not measure, and an
 # empty change is run through the ECO stage. A failure of any fails the
 # target, after all have run. A check of the project's own that
@@ -43,7 +44,7 @@ fault-bench:
 SIGNOFF_ARGS ?=
 OPEN_CHECKS =
 
-signoff: finish
+signoff: finish $(VIEWS)/sar_checker.lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k fanout stage-fill || status=1; \

@@ -33,6 +33,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # FLOORPLAN
 # Standard cells, scan flip-flops counted, plus macros over the core.
 export FLOORPLAN_UTILIZATION ?= 0.53
+# Release 2.0's outline, which later releases keep (doc/floorplan.rst).
+export DIE_AREA = 0 0 1709.76 1220.94
+export CORE_AREA = 10.08 7.56 1699.68 1213.38
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -50,6 +53,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PINS
+# The hook fixes every signal pin where the pin file puts it, so the pin
+# placer after it finds no pin to place.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4

@@ -52,20 +52,33 @@ set core_margin_y [expr {2 * $row_height}]
 set core_margin_x [expr {round(($aspect * ($core_height + 2 * $core_margin_y) - $core_width) / 2 / $site_width) * $site_width}]
 set core_x1 [expr {$core_margin_x + $core_width}]
 set core_y1 [expr {$core_margin_y + $core_height}]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_margin_x $core_margin_y $core_x1 $core_y1]
-set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 [expr {$core_x1 + $core_margin_x}] [expr {$core_y1 + $core_margin_y}]]
-
 puts [format "Floorplan: %d flip-flops counted as scan flip-flops" $flop_count]
 puts [format "Floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "Floorplan: sized for this netlist, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $core_width $core_height [expr {$core_x1 + $core_margin_x}] [expr {$core_y1 + $core_margin_y}]]
+
+# FIXED OUTLINE
+# Release 2.0's outline, sized as above from its own netlist, is kept from
+# release 2.1 on (flow/config.mk), so that the block drops into the top level
+# in its place. The utilization that this netlist has in it is printed.
+if {[info exists ::env(CORE_AREA)] && [info exists ::env(DIE_AREA)]} {
+  lassign $::env(CORE_AREA) core_margin_x core_margin_y core_x1 core_y1
+  set core_width [expr {$core_x1 - $core_margin_x}]
+  set core_height [expr {$core_y1 - $core_margin_y}]
+  set die_width [lindex $::env(DIE_AREA) 2]
+  set die_height [lindex $::env(DIE_AREA) 3]
+} else {
+  set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_margin_x $core_margin_y $core_x1 $core_y1]
+  set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 [expr {$core_x1 + $core_margin_x}] [expr {$core_y1 + $core_margin_y}]]
+  set die_width [expr {$core_width + 2 * $core_margin_x}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+}
 puts [format "Floorplan: core %.2f x %.2f um (%.3f mm2), aspect %.3f, utilization %.1f%%" \
   $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
   [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Floorplan: die %.2f x %.2f um (%.4f mm2), aspect %.4f, margins %.2f um and %.2f um" \
-  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
-  $core_margin_x $core_margin_y]
+puts [format "Floorplan: die %.2f x %.2f um (%.4f mm2), aspect %.4f" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 
 # The floorplan's timing repair would upsize cells after they were counted.
 # A slack margin far below zero holds it off in this stage alone, and

@@ -6,12 +6,12 @@ SIGNOFF_OUT ?= build/signoff/sar_checker
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check spare-check spare-reach spares-count worst-paths view-files-check
+  topmetal2-check spare-check spare-reach spares-count worst-paths view-files-check abstract-check
 
 # Run with -k, so that every check reports, and with at most -j4, since each
 # timing session takes two threads.
 own-checks: clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check spare-check spare-reach spares-count
+  topmetal2-check spare-check spare-reach spares-count abstract-check
 
 # ROUTED TIMING
 # One session for each mode and corner, as the sign-off command times them.
@@ -69,6 +69,14 @@ view-files-check: view-files
 	  --liberty $(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_$(corner))) --work $(OWN_CHECKS)/views/timing_$(corner) && ) true
 	python3 scripts/check_views.py sdc --views $(VIEWS) --corner slow \
 	  --liberty $(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_slow)) --work $(OWN_CHECKS)/views/sdc
+
+# The abstract against release 2.0's: the die, every pin's shapes with the
+# supply straps, and the obstructions must be exactly as they were, so that
+# the block drops into the top level in release 2.0's place.
+ABSTRACT_REFERENCE = eco/abstract_2.0.txt
+
+abstract-check: $(VIEWS)/sar_checker.lef
+	python3 scripts/abstract_shapes.py $(VIEWS)/sar_checker.lef --check $(ABSTRACT_REFERENCE)
 
 # WORST PATHS
 # The five worst setup paths of each mode at the slow corner and hold paths

@@ -184,3 +184,12 @@ build = "python3 tests/faults/remove_spare_group.py $flow_work/results/ihp-sg13g
 command = "make spare-check FLOW_WORK=$flow_work"
 says = "spare cell check: FAIL"
 needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/6_final.def"]
+
+# The damaged LEF is named as old (-o), so that make does not write it again
+# from the final database over the damage.
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/move_pin.py $flow_work/views/sar_checker.lef trip 0 10"
+command = "make abstract-check FLOW_WORK=$flow_work -o $flow_work/views/sar_checker.lef"
+says = "abstract check: FAIL, 1 differences"
+needs = ["$flow_work/views/sar_checker.lef"]
