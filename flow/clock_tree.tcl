@@ -79,10 +79,11 @@ puts [format "Clock: trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f) um, %.0f u
 # and up to 0.35 ns of slew. Each channel therefore gets a tree built here:
 # leaves of 8 registers along the channel, joined in pairs up to a root in
 # the channel's middle, and an entry buffer at the end that faces the middle
-# gap. The memory's clock pin hangs from the root through a buffer of its
-# own, which makes it lead its registers by the levels below the root. The
-# channel trees are dont_touch, and the builder balances the main tree
-# against them.
+# gap. The capture registers' clock gate stands in the channel, and the
+# memory's clock pin takes a buffer of its own on the gate's clock input,
+# which makes it lead its registers by the gate and the levels below the
+# root. The channel trees are dont_touch, and the builder balances the main
+# tree against them.
 proc channel_buffer {block group pins cell x y name} {
   set dbu [$block getDefUnits]
   set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
@@ -102,13 +103,28 @@ foreach group [$block getGroups] {
   set channel_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set prefix clk_[$group getName]
 
-  # A spare flip-flop in the channel has its clock pin tied, and stays off
-  # the tree.
+  # The capture registers are clocked through their read gate, which the
+  # channel holds with the register on its enable (repair may have buffered
+  # the enable).
+  set gates [lsearch -all -inline -glob [lmap inst [$group getInsts] { list [[$inst getMaster] getName] $inst }] sg13g2_slgcp*]
+  if {[llength $gates] != 1} { utl::error FLW 971 "[$group getName] holds [llength $gates] clock gates, not one." }
+  set gate [lindex $gates 0 1]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set enable [[[$gate findITerm GATE] getNet] getFirstOutput]
+  while {$enable ne "NULL" && [string match sg13g2_buf* [[[$enable getInst] getMaster] getName]]} {
+    set enable [[[[$enable getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$enable eq "NULL" || ![string match sg13g2_*df* [[[$enable getInst] getMaster] getName]]} {
+    utl::error FLW 972 "The clock gate in [$group getName] has no register on its enable."
+  }
+  set enable [$enable getInst]
+
+  # The tree's sinks are the registers on the gated clock. A spare flip-flop
+  # in the channel has its clock pin tied, and stays off the tree.
   set sinks {}
   foreach inst [$group getInsts] {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"] {
-      set driver [[[$inst findITerm [get_name $pin]] getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      if {[[$inst findITerm [get_name $pin]] getNet] ne $gated_net} continue
       lappend sinks [list [expr {double([lindex [$inst getLocation] 0]) / $dbu}] $pin]
     }
   }
@@ -139,7 +155,8 @@ foreach group [$block getGroups] {
   }
   lassign [lindex $level 0] root_x root
 
-  # The memory's own branch, a buffer in front of its clock pin.
+  # The memory, which must take every access, has a buffer of its own in
+  # front of its clock pin, on the gate's clock input.
   set macro [$block findInst [string range [$group getName] [string length channel_] end].u_macro]
   if {$macro eq "NULL"} { utl::error FLW 970 "No memory for [$group getName]." }
   set macro_pin [get_pins -of_objects [get_cells [$macro getName]] -filter "is_register_clock"]
@@ -147,14 +164,16 @@ foreach group [$block getGroups] {
   set macro_buffer [channel_buffer $block $group [list $macro_pin] sg13g2_buf_4 \
     [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 4.0}] ${prefix}_memory]
   [$macro_buffer findITerm A] disconnect
-  [$macro_buffer findITerm A] connect [[$root findITerm X] getNet]
+  [$macro_buffer findITerm A] connect [[$gate findITerm CLK] getNet]
 
-  # The entry at the channel's end next to the middle gap.
+  # The entry at the channel's end next to the middle gap drives the gate,
+  # its enable register and the memory's buffer.
   set band_middle [expr {($band_x0 + $band_x1) / 2.0 / $dbu}]
   set entry_x [expr {$root_x < $band_middle ? [$box xMax] / double($dbu) - 10.0 : [$box xMin] / double($dbu) + 10.0}]
-  set entry [channel_buffer $block $group [list [get_pins [$root getName]/A]] $trunk_cell $entry_x $channel_y ${prefix}_entry]
+  set entry_pins [list [get_pins [$gate getName]/CLK] [get_pins [$enable getName]/CLK] [get_pins [$macro_buffer getName]/A]]
+  set entry [channel_buffer $block $group $entry_pins $trunk_cell $entry_x $channel_y ${prefix}_entry]
   lappend channel_entries $entry
-  puts [format "Clock: %s tree of %d levels under an entry at %.1f um, %d registers and the memory clock pin" \
+  puts [format "Clock: %s tree of %d levels under a gate and an entry at %.1f um, %d registers and the memory clock pin" \
     [$group getName] $depth $entry_x [llength $sinks]]
 }
 
@@ -167,9 +186,17 @@ foreach entry $channel_entries {
     set_dont_touch [get_nets [$net getName]]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+      if {![$iterm isInputSignal]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master]} {
+        set output X
+      } elseif {[string match sg13g2_slgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output GCLK
+      } else {
+        continue
+      }
       set_dont_touch [get_cells [$inst getName]]
-      lappend nets [[$inst findITerm X] getNet]
+      lappend nets [[$inst findITerm $output] getNet]
     }
   }
 }

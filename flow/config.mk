@@ -83,6 +83,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # The layer reserves of the floorplan are set again for the router, and the
 # stage's legalizations keep repair buffers in their fences.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+# Nets are routed by congestion alone, not by slack: the stage's repairs ran
+# on slack, and the last tracks of overflow stood where timing-weighted nets
+# had taken the short way through the gap and the operand columns.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
 # Hold is repaired once more on the extracted layout, to the same margin.
 # The stock flow drops HOLD_SLACK_MARGIN before detailed routing.

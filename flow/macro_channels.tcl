@@ -17,7 +17,8 @@ puts "Macros: $removed blockages of the macro placer removed, [llength [$block g
 # An outer macro stands on the north core edge with its pins facing the
 # inner macro of its stack. The channel between the two is an exclusive
 # fence that holds the outer macro's capture registers (fixed in front of
-# their pins later, once the rows are cut) and the buffers of their wires,
+# their pins later, once the rows are cut), their clock gate and the buffers
+# of their wires,
 # and keeps the band's logic out, so that only the macro's own nets leave
 # through the stack ends.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -69,10 +70,24 @@ foreach outer $macros {
   }
   if {![llength $registers]} { utl::error FLW 907 "No capture registers found at [$outer getName]." }
 
-  # The capture registers have no reset; their reset pins are tied, and
-  # those tie cells join them.
-  set members [concat $outer $registers]
-  foreach register $registers {
+  # The capture registers are clocked through a gate, whose enable register
+  # runs on the free clock. Both join the channel, so that neither the gated
+  # clock nor the enable leaves it.
+  set gate [[[[lindex $registers 0] findITerm CLK] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match sg13g2_slgcp* [[[$gate getInst] getMaster] getName]]} {
+    utl::error FLW 909 "The capture registers of [$outer getName] are not behind a clock gate."
+  }
+  set gate [$gate getInst]
+  set enable [[[$gate findITerm GATE] getNet] getFirstOutput]
+  if {$enable eq "NULL" || ![string match sg13g2_*df* [[[$enable getInst] getMaster] getName]]} {
+    utl::error FLW 910 "The clock gate [$gate getName] has no register on its enable."
+  }
+  set enable [$enable getInst]
+
+  # The capture registers and the enable register have no reset; their reset
+  # pins are tied, and those tie cells join them.
+  set members [concat $outer $registers $gate $enable]
+  foreach register [concat $registers $enable] {
     foreach iterm [$register getITerms] {
       set net [$iterm getNet]
       if {![$iterm isInputSignal] || $net eq "NULL"} continue
@@ -92,8 +107,8 @@ foreach outer $macros {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [$box xMin] $channel_bottom [$box xMax] [$box yMin]
   set group [odb::dbGroup_create $region $name]
-  foreach member [concat $registers [dict values $port_gates]] { $group addInst $member }
-  puts [format "Macros: fence %s, %.2f um by %.2f um, holds %d capture registers and %d port gates and tie cells" $name \
+  foreach member [concat $registers $gate $enable [dict values $port_gates]] { $group addInst $member }
+  puts [format "Macros: fence %s, %.2f um by %.2f um, holds %d capture registers, their clock gate and enable register, and %d port gates and tie cells" $name \
     [expr {double([$box dx]) / $dbu}] [expr {double([$box yMin] - $channel_bottom) / $dbu}] [llength $registers] \
     [dict size $port_gates]]
   incr fences

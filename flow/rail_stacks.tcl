@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
 }
 
 # NEAR THE GAP
-# Within 170 um of the gap the rails of the band and of the inner channels
+# Within 200 um of the gap the rails of the band and of the inner channels
 # join every second pair in a checker pattern.
-set margin [expr {round(170.0 * $dbu)}]
+set margin [expr {round(200.0 * $dbu)}]
 thin_rail_stacks "middle gap" checker [expr {$gap_x0 - $margin}] [expr {$stack_y0 - $margin}] \
   [expr {$gap_x1 + $margin}] $outer_y0
 
@@ -46,3 +46,23 @@ foreach group [$block getGroups] {
     }
   }
 }
+
+# CORNERS OF THE INNER STACKS
+# Below each inner stack's corner at the gap, the nets that come down the
+# gap from the channel mouths turn along the band under the stack, and
+# cross the first two strap pairs there. In the band's top 70 um the rails
+# under those pairs keep no stack.
+set depth [expr {round(70.0 * $dbu)}]
+thin_rail_stacks "north-west stack corner" none [expr {$gap_x0 - 2 * $pitch}] [expr {$stack_y0 - $depth}] $gap_x0 $stack_y0
+thin_rail_stacks "north-east stack corner" none $gap_x1 [expr {$stack_y0 - $depth}] [expr {$gap_x1 + 2 * $pitch}] $stack_y0
+
+# The same nets meet the repair buffers that gather under each corner, just
+# below the inner memory's four capture rows. Cells are kept out of 30 um of
+# the band there, for 100 um beside the gap.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set keep_out_top [expr {$stack_y0 - 4 * $row_height}]
+set keep_out_x [expr {round(100.0 * $dbu)}]
+set keep_out_y [expr {round(30.0 * $dbu)}]
+odb::dbBlockage_create $block [expr {$gap_x0 - $keep_out_x}] [expr {$keep_out_top - $keep_out_y}] $gap_x0 $keep_out_top
+odb::dbBlockage_create $block $gap_x1 [expr {$keep_out_top - $keep_out_y}] [expr {$gap_x1 + $keep_out_x}] $keep_out_top
+puts "Placement: cells kept out of 100 um by 30 um under each inner stack's corner at the gap"

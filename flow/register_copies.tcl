@@ -215,6 +215,8 @@ proc load_weight {iterm} {
 # centre that has room for it, nearest pairs first, and the centres move to
 # their parts' centroids, until nothing changes.
 proc part_loads {loads parts capacity} {
+  # No part is left without a load, so that every part has a centre.
+  set parts [expr {min($parts, [llength $loads])}]
   set centres [lmap part [split_loads $loads $parts] { centroid [lmap iterm $part { load_point $iterm }] }]
   set weights [lmap iterm $loads { load_weight $iterm }]
   for {set round 0} {$round < 20} {incr round} {
