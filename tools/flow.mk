@@ -97,3 +97,12 @@ simulate = $(SIMULATOR) sim -DFUNCTIONAL \
 
 # A netlist runs from X with the same models and without specify blocks.
 simulate_netlist = $(call simulate,$(1),-nospecify $(2),$(3))
+
+# ROUTING MARGIN
+# The layout tool's routability check on the stage's global-route database
+# (runs/global_route_overflow.rst, Revision 2.1).
+.PHONY: route-margin
+route-margin:
+	MARGIN_DB=$(FLOW_RESULTS)/5_1_grt.odb MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(call layout_script,tools/route_margin.tcl) > $(FLOW_WORK)/route_margin.log 2>&1
+	grep -E "GRT-9041|route margin" $(FLOW_WORK)/route_margin.log
