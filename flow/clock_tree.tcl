@@ -80,10 +80,9 @@ puts [format "Clock: trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f) um, %.0f u
 # leaves of 8 registers along the channel, joined in pairs up to a root in
 # the channel's middle, and an entry buffer at the end that faces the middle
 # gap. The capture registers' clock gate stands in the channel, and the
-# memory's clock pin takes a buffer of its own on the gate's clock input,
-# which makes it lead its registers by the gate and the levels below the
-# root. The channel trees are dont_touch, and the builder balances the main
-# tree against them.
+# memory's clock pin and the gate's enable register hang from a free buffer
+# beside it. The channel trees are dont_touch, and the builder balances the
+# main tree against them.
 proc channel_buffer {block group pins cell x y name} {
   set dbu [$block getDefUnits]
   set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
@@ -155,22 +154,30 @@ foreach group [$block getGroups] {
   }
   lassign [lindex $level 0] root_x root
 
-  # The memory, which must take every access, has a buffer of its own in
-  # front of its clock pin, on the gate's clock input.
+  # The memory, which must take every access, and the gate's enable register
+  # run on the free clock, from a chain of buffers beside the gate, one stage
+  # shorter than the gate and the levels below it, so that the memory leads
+  # its registers by about one level, as the other memories do. The enable
+  # register takes the clock with the memory.
   set macro [$block findInst [string range [$group getName] [string length channel_] end].u_macro]
   if {$macro eq "NULL"} { utl::error FLW 970 "No memory for [$group getName]." }
   set macro_pin [get_pins -of_objects [get_cells [$macro getName]] -filter "is_register_clock"]
   lassign [[$macro findITerm [get_name $macro_pin]] getAvgXY] found pin_x pin_y
   set macro_buffer [channel_buffer $block $group [list $macro_pin] sg13g2_buf_4 \
     [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 4.0}] ${prefix}_memory]
-  [$macro_buffer findITerm A] disconnect
-  [$macro_buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+  [$enable findITerm CLK] disconnect
+  [$enable findITerm CLK] connect [[$macro_buffer findITerm X] getNet]
+  set free_buffer $macro_buffer
+  for {set stage 0} {$stage < $depth - 1} {incr stage} {
+    set free_buffer [channel_buffer $block $group [list [get_pins [$free_buffer getName]/A]] \
+      sg13g2_buf_4 $root_x [expr {$channel_y + 4.0}] ${prefix}_free]
+  }
 
-  # The entry at the channel's end next to the middle gap drives the gate,
-  # its enable register and the memory's buffer.
+  # The entry at the channel's end next to the middle gap drives the gate and
+  # the free buffer.
   set band_middle [expr {($band_x0 + $band_x1) / 2.0 / $dbu}]
   set entry_x [expr {$root_x < $band_middle ? [$box xMax] / double($dbu) - 10.0 : [$box xMin] / double($dbu) + 10.0}]
-  set entry_pins [list [get_pins [$gate getName]/CLK] [get_pins [$enable getName]/CLK] [get_pins [$macro_buffer getName]/A]]
+  set entry_pins [list [get_pins [$gate getName]/CLK] [get_pins [$free_buffer getName]/A]]
   set entry [channel_buffer $block $group $entry_pins $trunk_cell $entry_x $channel_y ${prefix}_entry]
   lappend channel_entries $entry
   puts [format "Clock: %s tree of %d levels under a gate and an entry at %.1f um, %d registers and the memory clock pin" \

@@ -78,6 +78,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # REPAIR
 # Hold into the memories' inputs is repaired with margin.
 export HOLD_SLACK_MARGIN = 0.1
+# The stage's repairs at global route read setup on the router's estimates,
+# about 0.6 ns worse than after extraction: on revision 2.1 they resized
+# 3,848 cells and rebuilt 459 cones for paths that met, and each round
+# opened one or two tracks of overflow again. Setup is repaired after the
+# tree, and hold after the tree and again after routing on the extracted
+# layout (POST_DETAIL_ROUTE_TCL).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING
 # The layer reserves of the floorplan are set again for the router, and the

@@ -5,6 +5,73 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# CHANNEL ENTRIES
+# The builder balances a channel entry as if its tree ended at the capture
+# registers' clock gate, so the gate and the four levels below it bring those
+# registers in late. Each entry is moved up the built tree, a level at a
+# time, while its registers arrive after the latest register of the main
+# tree and the move brings them earlier.
+set block [ord::get_db_block]
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+  return $latest
+}
+set channel_registers {}
+set in_channel {}
+foreach group [$block getGroups] {
+  if {![string match channel_* [$group getName]]} continue
+  foreach inst [$group getInsts] {
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_register_clock"] {
+      if {[get_property $pin clocks] eq ""} continue
+      dict lappend channel_registers [$group getName] $pin
+      dict set in_channel [get_full_name $pin] 1
+    }
+  }
+}
+set main_registers {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock" *] {
+  if {[dict exists $in_channel [get_full_name $pin]] || [get_property $pin clocks] eq ""} continue
+  if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] getType] eq "BLOCK"} continue
+  lappend main_registers $pin
+}
+set main_latest [latest_arrival $main_registers]
+set entries [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [$inst getName] $inst }] clk_channel_*_entry*]
+foreach entry [lmap pair $entries { lindex $pair 1 }] {
+  set group [$entry getGroup]
+  set registers [dict get $channel_registers [$group getName]]
+  set latest [latest_arrival $registers]
+  set moves 0
+  $entry setDoNotTouch 0
+  while {$latest > $main_latest} {
+    set driver [[[$entry findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match clk_trunk_* [[$driver getInst] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set lower [[$entry findITerm A] getNet]
+    [$entry findITerm A] disconnect
+    [$entry findITerm A] connect $upper
+    estimate_parasitics -placement
+    set moved [latest_arrival $registers]
+    if {$moved >= $latest} {
+      [$entry findITerm A] disconnect
+      [$entry findITerm A] connect $lower
+      estimate_parasitics -placement
+      break
+    }
+    set latest $moved
+    incr moves
+    # A buffer that drove only the entry is left with no load.
+    if {[llength [$lower getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $lower
+      estimate_parasitics -placement
+    }
+  }
+  $entry setDoNotTouch 1
+  puts [format "Clock: %s entry moved up %d levels, its registers latest at %.3f ns against %.3f ns in the main tree" \
+    [$group getName] $moves $latest $main_latest]
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement

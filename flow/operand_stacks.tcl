@@ -33,5 +33,16 @@ foreach {label pattern} {
   set high [expr {$count - 1 - $count / 20}]
   thin_rail_stacks "$label ([llength $cells] cells)" columns [expr {[lindex $xs $low] - $margin}] \
     [expr {[lindex $ys $low] - $margin}] [expr {[lindex $xs $high] + $margin}] [expr {[lindex $ys $high] + $margin}]
+
+  # The Hermitian multiplexers stand densest in the middle half of them each
+  # way, and the last track of overflow came back there on a kept pair in
+  # revision 2.1. In that box and 20 um round it the rails keep no stack.
+  if {$pattern eq "u_input.g_slot*"} {
+    set inner [expr {round(20.0 * $dbu)}]
+    set quarter [expr {$count / 4}]
+    set three_quarters [expr {3 * $count / 4}]
+    thin_rail_stacks "$label, densest half" none [expr {[lindex $xs $quarter] - $inner}] [expr {[lindex $ys $quarter] - $inner}] \
+      [expr {[lindex $xs $three_quarters] + $inner}] [expr {[lindex $ys $three_quarters] + $inner}]
+  }
 }
 foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
