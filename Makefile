@@ -62,13 +62,13 @@ signoff: finish $(VIEWS)/sar_checker.lef
 
 # RELEASE VIEWS AND TABLES
 # The hand-off views, read back against the layout and compared with the
-# release's own checksums (eco/release_2.0.sha256; GDS without its write
+# release's own checksums (eco/release_2.1.sha256; GDS without its write
 # dates), and the worst hold and setup at each memory's inputs.
 .PHONY: views-check memory-inputs
 views-check: views
 	status=0; \
 	$(MAKE) view-files-check || status=1; \
-	python3 scripts/layout_digest.py --check eco/release_2.0.sha256 --dir $(FLOW_WORK) || status=1; \
+	python3 scripts/layout_digest.py --check eco/release_2.1.sha256 --dir $(FLOW_WORK) || status=1; \
 	exit $$status
 
 memory-inputs: memory-inputs-table

@@ -21,7 +21,9 @@ through the sign-off command's bench check, and the layout rows through the
 sign-off run and the project's own checks on the layout built from that
 commit. The status of rows R32 to R35 is that of the release 1.1 layout.
 Rows R39 and R40 came with revision 2.0, the full-layer spin that took C1
-into the RTL, and their status is that of its layout.
+into the RTL, and their status is that of its layout. Rows R41 to R45 came
+from a reading of release 2.0's landed files, without a run, and their
+status is that of revision 2.1, which carries change C2.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +481,68 @@ into the RTL, and their status is that of its layout.
      - passed: no overflow on any of the stage's routes, workload drop
        0.68% at the stated feed (runs grt20-final, ir-feed-grt20-final,
        release-2.0)
+   * - R41
+     - The pin placer reordered 150 of the 263 signal pins between release
+       1.2.1 and release 2.0, some between Metal2 and Metal4, and no check
+       holds the pins. A top level built on one release's abstract cannot
+       take the next.
+     - serious
+     - Every signal pin is fixed from ``flow/pin_positions.txt``, taken
+       from release 2.0's final DEF by ``scripts/pin_file.py``, and the
+       outline is release 2.0's. ``make abstract-check`` compares the
+       abstract's die, pins, straps and obstructions with release 2.0's
+       (``eco/abstract_2.0.txt``), and a sign-off fault moves one pin and
+       sees it fail (:doc:`floorplan`, Pins).
+     - ``make abstract-check``, sign-off fault ``abstract_pin_moved``
+     - passed: the abstract equals release 2.0's in 265 pins and 629
+       shapes, and the pin order file is the same; the fault fails the
+       check (run release-2.1)
+   * - R42
+     - The clock network rose from 5.57 mW in release 1.2.1 to 6.25 mW in
+       release 2.0, and nobody knew why.
+     - minor
+     - Traced with the power breakdown (runs/power_2.0.rst): the same
+       activity, but the tree's last stage above the registers turned from
+       126 ``inv_8`` cells into ``buf_4`` and ``buf_8`` cells, which burn
+       about twice the internal power an edge. Change C2 took most of the
+       free-running tree's sinks off it instead.
+     - ``make power-table``
+     - explained (runs/power_2.0.rst); clock network 3.887 mW in revision
+       2.1 (run release-2.1)
+   * - R43
+     - Release 2.0's global routes were clean with about one track to spare:
+       variants of its zones ended 1 to 10 tracks over. A placement change
+       for power can bring tracks back.
+     - serious
+     - The margin is recorded and the routes kept at zero. Revision 2.1
+       needed bare rails below the inner stacks' corners, a keep-out there,
+       a wider checker zone and slack-blind global routes
+       (runs/global_route_overflow.rst, Revision 2.1).
+     - global-route overflow of every route of the stage, ``make ir-feed``
+     - passed: no overflow on any route of the stage; about one track to
+       spare, tightest area at 109% in the routability check (runs
+       grt21-final, release-2.1)
+   * - R44
+     - The mutant that drops the sequence cause from ``cause_latched`` is
+       killed only by the fault bench, which is an extra bench and counts
+       at no release.
+     - minor
+     - None. The testbench is locked for release 2.1, so the weakness stays
+       listed in :doc:`verification` unchanged.
+     - fault bench (``make fault-bench``)
+     - open, listed
+   * - R45
+     - The worst path of any mode in release 2.0 runs in capture mode from
+       ``rst_n`` to ``s_axi_awready`` (+0.600 ns), and no document says why
+       a reset pin reaches an AXI4-Lite output in one cycle.
+     - minor
+     - :doc:`integration` (Resets) explains it: the ready outputs are gated
+       by the core's synchronized reset, and in test mode the bypass hands
+       ``rst_n`` straight to that gate. Revision 2.1 keeps both.
+     - sign-off ``slack`` (capture mode), ``make worst-paths``
+     - explained; in revision 2.1 the worst path of every timed mode is
+       the Hermitian unit's first stage (+0.503 ns), and the reset path is
+       not among the five worst of capture mode (run release-2.1)
 
 Changes after release
 ---------------------
@@ -514,3 +578,30 @@ what it changes. Its status is that of the release that carries it.
      - release 1.2 in metal alone, as patches in ``eco/`` (release 1.2.1,
        commit 6f2cbd0); in ``rtl/`` from revision 2.0, with ``ID``
        0x5A4C0200 (run release-2.0)
+   * - C2
+     - Release 2.1 change request: at least 10% less power on the workload
+       (21.3 mW or less against release 2.0's 23.66 mW) as a drop-in
+       replacement, with the ports, latencies and ``ID`` of revision 2.0.
+     - Clock gates on registers that hold their value, each on the power
+       table's reason (runs/power_2.0.rst), with the saving of its
+       registers and their gate on the workload, release 2.0 against
+       revision 2.1 (run release-2.1):
+
+       - the eight memories' capture registers load only in the cycle after
+         a read (``rtl/sram_256x64.sv``, ``rtl/sram_64x64.sv``): 3.000 to
+         0.981 mW;
+       - channel A's and B's ``RESULT_SHIFT`` copies and saturation masks
+         load only when ``RESULT_SHIFT`` differs from them (``rtl/chan_a.sv``,
+         ``rtl/chan_b.sv``): 0.623 to 0.008 mW;
+       - the vector count, the AXI read data (``rtl/reg_file.sv``), the
+         memory read data (``rtl/mem_access.sv``), the block-sum addend and
+         the block count (``rtl/block_sum_unit.sv``) load only when they
+         change: 0.761 to 0.041 mW.
+
+       The free-running clock tree lost most of those registers' sinks:
+       the clock network fell from 6.253 to 3.887 mW. The layout keeps
+       release 2.0's die and pins (R41).
+     - locked testbench and fault bench, sign-off ``bench``, ``gatesim``,
+       ``rtl``, ``equiv``, ``mutants``, goal ``power_mw``,
+       ``make abstract-check``
+     - revision 2.1 (run release-2.1)

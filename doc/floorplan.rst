@@ -4,8 +4,10 @@ Floorplan
 The block is a rectangle 1.4 times as wide as it is tall. Its core holds the
 standard cells, with every flip-flop counted as its scan twin and every tied
 macro pin counted with a tie cell of its own, plus the eight memories, at 53%
-utilization. The floorplan script takes these areas from the synthesized
-netlist and sets the core from them, so the outline follows the design.
+utilization. The floorplan script took these areas from release 2.0's
+synthesized netlist and set the core from them. From release 2.1 on the
+outline is fixed at release 2.0's, so that the block drops into the top
+level in its place.
 
 Outline
 -------
@@ -33,9 +35,16 @@ the core stays on the die's site and row grid.
    * - Utilization at the floorplan
      - 53.0%
 
-These figures are from the floorplan of the release layout. The outline
-check (``make outline-check``) holds the die's aspect to 1.400 within 0.002
-and fails on the earlier die of 1707.84 um x 1228.50 um (aspect 1.3902).
+These figures are from the floorplan of release 2.0. ``flow/config.mk``
+now gives that die and core (``DIE_AREA``, ``CORE_AREA``), and the floorplan
+script prints the outline that the netlist of the day would have asked for
+beside the utilization that it has in the fixed core. Revision 2.1's netlist
+asks for a core 1.44 um wider and a die 0.48 um narrower (the margins round
+differently) and fills the fixed core to 53.0% (505,904 um2 of cells and
+574,679 um2 of memories). The outline check (``make outline-check``) holds
+the die's aspect to 1.400 within 0.002 and the utilization at the floorplan
+to 53% within half a point, and fails on the earlier die of 1707.84 um x
+1228.50 um (aspect 1.3902).
 
 Macro placement
 ---------------
@@ -108,10 +117,15 @@ Channels and capture registers
 
 Each outer north memory faces a channel of 43.76 um (40 um rounded up to
 whole rows) between it and the inner memory. The channel is an exclusive
-fence. It holds the outer memory's 64 capture registers, the gates and tie
-cells that drive that memory's inputs and nothing else, and the buffers of
-their wires. Other logic stays out, so that only the memory's own nets leave
-through the stack ends.
+fence. It holds the outer memory's 64 capture registers with their clock
+gate and the register that drives its enable, the gates and tie cells that
+drive that memory's inputs and nothing else, and the buffers of their wires.
+Other logic stays out, so that only the memory's own nets leave through the
+stack ends. Repair buffers that stand in a fence, or that link only its
+members, join it before detailed placement. They join link by link until a
+pass finds none, since a chain that joined only in part was left with one
+buffer below the inner memory, whose wires went round it through the gap
+(``a_s1`` at -0.239 ns placed on a trial of revision 2.1).
 
 Every memory's read data is captured at its pin edge. The capture registers
 are found by connection (the flip-flops loaded by the read data pins) and
@@ -365,23 +379,48 @@ Where the wiring is densest the rails join only every second strap pair
 21 tracks of overflow to none (``runs/global_route_overflow.rst``, section
 Revision 2.0):
 
-- Within 170 um of the middle gap, over the band and the inner channels,
+- Within 200 um of the middle gap, over the band and the inner channels,
   neighbouring rails of a net keep alternate pairs, so every strap column
   there passes half the rows freely on Metal3 and Metal5
-  (``flow/rail_stacks.tcl``).
+  (``flow/rail_stacks.tcl``). It was 170 um in revision 2.0.
 - Under the first strap pair at each inner channel's open end the rails
   keep no stack and join the second pair.
+- Below each inner stack's corner at the gap, in the band's top 70 um, the
+  rails keep no stack under the first two strap pairs, and cells are kept
+  out of 100 um by 30 um just below the inner memory's capture rows. The
+  nets that come down the gap from the channel mouths turn there, and in
+  revision 2.1 the last tracks of overflow stood there, with repair buffers
+  gathered at the corner (new in revision 2.1).
 - Over the cells that the input slots and channel B's held vector feed,
   found after global placement, and 60 um round them, every rail keeps the
   same pairs, so whole strap columns are free on Metal2 and Metal4
   (``flow/operand_stacks.tcl``).
+- In the middle half of the Hermitian operand cells each way, and 20 um
+  round it, the rails keep no stack (new in revision 2.1). The last track of
+  overflow came back there, under a kept pair, in most trials of revision
+  2.1.
 
 A stack stays wherever its removal would leave more than two pitches
 (75.6 um) of rail between stacks or an open rail end more than one pitch
-past its last stack. The straps, their pitch and the supply pins are
-unchanged. At the top level's stated feed the workload's drop rose from
-0.17% to 0.68% with the flow's resistances and stays within the block's 1%
-share (run ir-feed-grt20-final).
+past its last stack, except in the zones that keep none. The straps, their
+pitch and the supply pins are unchanged. At the top level's stated feed the
+workload's drop with the flow's resistances was 0.68% / 0.41% in revision
+2.0 (run ir-feed-grt20-final) and is 0.53% / 0.38% in revision 2.1, within
+the block's 1% share, because the workload's power fell by a fifth. At the
+default activity the drop rises from 1.7% / 2.7% to 3.7% / 2.9% with the
+flow's resistances (1.6% / 1.7% with the kit's), which no limit covers (run
+ir-feed-grt21-final, ``runs/global_route_overflow.rst``).
+
+The global router weighs every net alike (``-critical_nets_percentage 0`` in
+``flow/config.mk``). With nets weighted by slack, one to four tracks of
+overflow were left in the Hermitian operand column and below the stack
+corners, where the operand and read-data nets on the critical stages had
+taken the short way. The global-route stage makes no repair of its own
+(``SKIP_INCREMENTAL_REPAIR``): on the router's estimates, which read setup
+about 0.6 ns worse than the extracted layout, it resized 3,848 cells and
+rebuilt 459 cones for paths that met, and each round brought a track or two
+of overflow back. Setup is repaired after the tree, and hold after the tree
+and after routing on the extracted layout.
 
 A memory's supply pins are Metal4 bars across its pin edge, ``VDD!`` in the
 band next to the pins, ``VDDARRAY!`` in the far band and ``VSS!`` over both.
@@ -414,10 +453,28 @@ clock gate in ``u_axi_clock``.
 
 The tree builder places no cells inside the channel fences, so each north
 channel gets a tree of its own, built by script: eight leaves of eight
-registers, a root, an entry buffer in the gap, and a branch for the outer
-memory's clock pin. The other memories' clock pins get a latency target of
+registers, a root, the capture registers' clock gate, an entry buffer in
+the gap, and a branch for the outer memory's clock pin. The entry drives the
+gate and a chain of free buffers one stage shorter than the gate and the
+levels below it. The chain clocks the memory, which must take every access,
+and the gate's enable register on every edge, one level ahead of the
+capture registers. The other memories' clock pins get a latency target of
 -0.2 ns, so that each memory is clocked about 0.2 ns before its own
 registers, which helps its read path and the hold of its inputs.
+
+The tree builder balances a channel entry as if the channel's tree ended at
+its clock gate, so the gate and the four levels below it brought the
+channel's registers in 0.45 ns after the rest, and the clock check read a
+skew of 0.917 ns on a trial layout. A latency on the entry pin is not
+taken up by the builder (it converts only register and memory pins). After
+the tree, each entry is therefore moved up the built tree, a level at a
+time, while its registers arrive after the latest register of the main
+tree and the move brings them earlier (``flow/cts_repair.tcl``). On the
+release layout each entry moved up one level.
+
+Every memory's capture registers are clocked through a gate that opens in
+the cycle after a read (revision 2.1), and the tree builder balances each
+gated branch against the free-running tree.
 
 The port budgets are read again once the tree is built, since they count
 from the mean clock arrival at the registers, and timing is then repaired
@@ -523,35 +580,35 @@ flip-flop with reset, so that it can take the place of any register.
    * - flop
      - ``sg13g2_sdfrbpq_1``
      - 5
-     - 83
+     - 87
    * - nand
      - ``sg13g2_nand2_1``
      - 2
-     - 83
+     - 87
    * - nor
      - ``sg13g2_nor2_1``
      - 2
-     - 83
+     - 87
    * - inv
      - ``sg13g2_inv_2``
      - 1
-     - 83
+     - 87
    * - mux
      - ``sg13g2_mux2_1``
      - 3
-     - 83
+     - 87
    * - and
      - ``sg13g2_and2_1``
      - 2
-     - 83
+     - 87
    * - or
      - ``sg13g2_or2_1``
      - 2
-     - 83
+     - 87
    * - buf
      - ``sg13g2_buf_2``
      - 1
-     - 83
+     - 87
 
 The spares stand apart from the design: they and their tie cells are left
 out of every cell count and of the 53% starting utilization in this
@@ -573,9 +630,9 @@ its fence.
 
 The 20 um in hand covers two things:
 
-- Legalization does not keep a group whole. In the revision 2.0 layout 76 of
-  the 83 groups stand on two to four rows, and half the width plus height of
-  the box of a group's spares is a median 16.0 um and at most 25.6 um,
+- Legalization does not keep a group whole. In the revision 2.1 layout 78 of
+  the 87 groups stand on two to four rows, and half the width plus height of
+  the box of a group's spares is a median 16.1 um and at most 26.6 um,
   against 12.48 um for a whole group.
 - A change that uses part of a group sends its registers to the next wholly
   free group, so a denser cover leaves a second group in reach of more
@@ -586,8 +643,8 @@ derives the count from the layout's rows and registers, for whole groups on
 one row. Its lower bound is a set of registers no two of which a group
 anywhere on the rows can reach, so every cover needs one group for each;
 its greedy cover is the spare stage's method on a finer grid (a candidate
-every 4.8 um along every row that holds a group). On the revision 2.0 layout
-(3527 registers, run release-2.0):
+every 4.8 um along every row that holds a group). On the revision 2.1 layout
+(3573 registers, run release-2.1):
 
 .. list-table::
    :header-rows: 1
@@ -598,24 +655,25 @@ every 4.8 um along every row that holds a group). On the revision 2.0 layout
      - Registers with a second group within 150 um
    * - 150 um
      - 41
-     - 66
-     - 1,956
+     - 65
+     - 1,794
    * - 130 um (planning reach)
      - 53
-     - 78
-     - 2,556
+     - 80
+     - 2,607
 
 The greedy count moves by a few groups with the candidate grid, so it is an
 estimate and not the least count, which lies between the two columns. The
 spare stage, on its 40 um grid and on the placement before legalization,
-placed 83 groups. The farthest register of the final layout is 137.3 um
-from a group (``u_prod0.dout_q[32]``), and none is beyond 150 um
-(``make spare-reach``). Release 1.1's 47 groups had been planned for 150 um
-in a straight line and left 654 registers beyond 150 um along the axes.
+placed 87 groups (83 in revision 2.0). The farthest register of the final
+layout is 136.7 um from a group (``u_comparator.c_limit[22]``), and none is
+beyond 150 um (``make spare-reach``). Release 1.1's 47 groups had been
+planned for 150 um in a straight line and left 654 registers beyond 150 um
+along the axes.
 
-The 83 groups hold 664 spares and 249 tie cells, 12,650 um2 in all. That is
-2.23% of the cells and 2.14% of the cell area of the layout's standard
-cells without fill, and 1.62% and 1.83% for the spares alone.
+The 87 groups hold 696 spares and 261 tie cells, 13,260 um2 in all. That is
+2.37% of the cells and 2.27% of the cell area of the layout's standard
+cells without fill, and 1.73% and 1.94% for the spares alone.
 
 The spares change the layout's timing a little, because the legalizer moves
 its neighbours to make room for them. The slack check of the sign-off

@@ -8,41 +8,35 @@ edge, ``trip`` and the block sums on the east edge, and AXI4-Lite, the resets
 and scan on the south edge. These notes give what the top level must provide
 and what it may do around the block.
 
-These notes describe revision 2.0, a full-layer spin of release 1.2.1.
-Change C1 is now in the RTL: a start over a latched trip cause is refused
-with SLVERR, and ``ID`` reads 0x5A4C0200. The block is synthesized, placed
-and routed afresh, with 83 spare groups in place of 47 and fewer rail via
-stacks near the middle gap and over the operand cells (section Supply).
-Release 1.2.1 made the same change in metal alone on the release 1.1 layout,
-with ``ID`` reading 0x5A4C0002. It stays buildable from commit 6f2cbd0, whose
-copy of these notes describes it.
+These notes describe revision 2.1, a drop-in replacement for release 2.0
+with change C2: clock gates on registers that hold their value, which bring
+the workload's power from 23.66 mW to 17.72 mW. The ports, their
+behaviour, every latency and ``ID`` (0x5A4C0200) are revision 2.0's. The
+block is synthesized, placed and routed afresh, inside release 2.0's outline
+and with every signal pin fixed where release 2.0 put it. Release 2.0 stays
+buildable from commit 6e2432f, whose copy of these notes describes it and
+its differences from release 1.2.1.
 
-We compared revision 2.0 with release 1.2.1 by script, on the two abstracts,
-the two pin order files, and the die area, pins and TopMetal1 supply wiring
-of the two final DEFs (release 1.2.1's views and layout from its release
-run, ``runs/release_1.2.1.rst``):
+We compared revision 2.1 with release 2.0 by script on the two abstracts and
+pin order files (revision 2.1's views from run release-2.1):
 
-- The outline is kept. Both abstracts are 1709.76 by 1220.94 um, and both
-  DEFs have the same die area.
-- The supply straps are kept. Both DEFs have the same 46 ``VDD`` and 44
-  ``VSS`` TopMetal1 straps, and both abstracts the same 138 ``VDD`` and 132
-  ``VSS`` pin shapes and the same obstructions on every layer. Below the
-  straps, 8,741 of release 1.2.1's 9,713 rail via stacks remain.
-- The pins are not kept. Every signal pin stays on its edge and in its span
-  (section Outline and pins), but the pin placer has ordered each span
-  afresh for the new placement. 150 of the 263 signal pins stand at another
-  position or layer: 28 on the west edge, ``trip`` on the east edge
-  (926.10 um before, 928.62 um now) and 121 on the south edge, 59 of which
-  have changed between Metal2 and Metal4.
-- The antenna figures of 256 pins differ, the gate or diffusion area of 42
-  among them (section Antennas at the edge).
+- The outline, the pins, the supply straps and the obstructions are kept.
+  ``make abstract-check`` finds the abstract's size, all 265 pins with their
+  shapes (the 263 signal pins and the ``VDD`` and ``VSS`` strap pins) and
+  the obstructions on every layer equal to release 2.0's
+  (``eco/abstract_2.0.txt``), and the pin order file is the same byte for
+  byte.
+- The antenna figures of 253 pins differ, since the nets behind the pins
+  were routed again, and the gate or diffusion area of 51 among them
+  (section Antennas at the edge).
+- The timing views differ, since the block's paths were placed and routed
+  again (section Hand-off views).
 
-So every hand-off view must be read again, and the top's connections to the
-block must follow the new pin order. Section Hand-off views gives what
-changed in each view.
+So the top keeps its floorplan, pins and supply connections, and reads the
+new LEF for its antenna figures and the new Liberty views for timing.
 
 Each section names the run that its figures come from. Where none is named,
-they come from the layout and views of run release-2.0.
+they come from the layout and views of run release-2.1.
 
 Outline and pins
 ----------------
@@ -83,7 +77,8 @@ reaches 0.72 um into the die from its edge. No pin stands on the north edge.
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 The exact place of every pin is in ``sar_checker_pins.txt``. Within each span
-the order is that of revision 2.0 and differs from release 1.2.1's. Four
+the order is that of revision 2.0, which revision 2.1 keeps (the pins are
+fixed from ``flow/pin_positions.txt``), and differs from release 1.2.1's. Four
 inputs reach no logic, because the slave ignores address bits 1:0
 (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``). Two outputs are tied low,
 because a response is OKAY or SLVERR (``s_axi_bresp[0]``,
@@ -118,21 +113,25 @@ The memories' ``VDD!`` and ``VDDARRAY!`` run at the core supply and join
 ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. There is one supply
 domain.
 
-Via stacks of three cuts join the Metal1 rails to the straps. Revision 2.0
-keeps fewer of them where the wiring is densest, to free routing tracks
-(``doc/floorplan.rst``, section Power grid):
+Via stacks of three cuts join the Metal1 rails to the straps. Revisions 2.0
+and 2.1 keep fewer of them where the wiring is densest, to free routing
+tracks (``doc/floorplan.rst``, section Power grid):
 
-- within 170 um of the middle gap, neighbouring rails of a net join
-  alternate strap pairs
+- within 200 um of the middle gap (170 um in revision 2.0), neighbouring
+  rails of a net join alternate strap pairs
 - at the open end of each inner channel, the rails skip the first strap pair
   and join the second
+- below each inner stack's corner at the gap, in the band's top 70 um, the
+  rails skip the first two strap pairs (revision 2.1)
 - over the cells that the input slots and channel B's held vector feed, and
-  60 um round them, every rail joins only every second pair
+  60 um round them, every rail joins only every second pair, and in the
+  densest half of the Hermitian operand cells and 20 um round it no pair
+  (revision 2.1)
 
-A stack stays wherever its removal would leave more than 75.6 um of rail
-between stacks, or an open rail end more than 37.8 um past its last stack.
-The final DEF holds 4,361 stacks on ``VDD`` and 4,380 on ``VSS``, against
-4,854 and 4,859 in release 1.2.1.
+Outside the zones that keep no stack, a stack stays wherever its removal
+would leave more than 75.6 um of rail between stacks, or an open rail end
+more than 37.8 um past its last stack. The final DEF holds 4,299 stacks on
+``VDD`` and 4,257 on ``VSS``, against 4,361 and 4,380 in release 2.0.
 
 The top feeds the straps on TopMetal2, as the feed run states it:
 
@@ -142,15 +141,16 @@ The top feeds the straps on TopMetal2, as the feed run states it:
 - a TopVia2 array of 2 by 5 cuts at every crossing of a line with a
   full-height strap of its own net (12 lines of each net, 552 ``VDD`` and
   528 ``VSS`` landings)
-- 19.8 mA per rail on the workload (23.74 mW at 1.2 V, typical corner), and
-  183 mA per rail at the flow's default activity (220.1 mW), which is the
+- 14.7 mA per rail on the workload (17.60 mW at 1.2 V, typical corner), and
+  167 mA per rail at the flow's default activity (200.5 mW), which is the
   bound
 
 The static drop limit of 3% per rail is divided between the levels, since
 their drops add. The block takes 1.0% (12 mV) from the TopMetal2 landings to
 its cells, and the top takes 2.0% (24 mV) from its supply to the landings at
 the block's current. With sources only at the landings, the feed run
-ir-feed-grt20-final reads the following worst drops in the block.
+ir-feed-grt21-final, on the layout that the release run repeated, reads the
+following worst drops in the block.
 
 .. list-table::
    :header-rows: 1
@@ -161,32 +161,32 @@ ir-feed-grt20-final reads the following worst drops in the block.
      - ``VSS``
    * - workload
      - flow
-     - 0.68%
-     - 0.41%
+     - 0.53%
+     - 0.38%
    * - workload
      - kit
-     - 0.15%
-     - 0.13%
+     - 0.09%
+     - 0.09%
    * - default
      - flow
-     - 1.74%
-     - 2.72%
+     - 3.69%
+     - 2.86%
    * - default
      - kit
      - 1.58%
-     - 1.42%
+     - 1.71%
 
 The workload stays within the block's share, and ``make ir-feed`` fails
 when it does not. At the default-activity bound the block is over its share
-with either set of resistances, though under the 3% limit. The thinned
-stacks raised the workload's drop with the flow's resistances from 0.17% and
-0.14% on the release 1.1 layout (ir-feed-6c60bf1, whose grid release 1.2.1
-kept) to 0.68% and 0.41%. Its worst points lie at the mouths of the inner
-channels (810.2, 1069.7 um and 887.5, 1073.5 um), where the rails have no
-stack under the first strap pair. At the default activity the worst points
-are at (1037.4, 843.3 um) on ``VDD`` and (90.6, 566.7 um) on ``VSS``. The
-sign-off command's ``ir`` check, which feeds every strap over its whole
-length, reads 0.148% on ``VDD`` and 0.127% on ``VSS`` (run release-2.0).
+with either set of resistances, and with the flow's resistances over the 3%
+limit on ``VDD`` (release 2.0 read 1.74% and 2.72% there): the bare rails
+below the stack corners and at the wider checker zone carry it. The
+workload's worst points lie at the mouths of the inner channels (810.7,
+1069.7 um and 887.5, 1073.5 um), where the rails have no stack under the
+first strap pair. At the default activity they are at (713.0, 880.7 um) on
+``VDD``, under the north-west stack corner, and (753.1, 627.2 um) on
+``VSS``. The sign-off command's ``ir`` check, which feeds every strap over
+its whole length, reads 0.093% on ``VDD`` and 0.092% on ``VSS`` (run release-2.1).
 
 The straps stood on a 75.6 um pitch until the same analysis of an earlier
 layout read 4.67% on ``VSS`` at the default activity, almost all of it in the
@@ -226,31 +226,30 @@ Liberty views hold the insertion as the clock tree paths of ``clk``
      - Mean arrival at the registers (ns)
      - Early and late arrival with 5% OCV (ns)
    * - slow
-     - 1.582 to 1.978
-     - 1.908
-     - 1.580 to 2.179
+     - 1.571 to 1.967
+     - 1.951
+     - 1.565 to 2.158
    * - typ
-     - 1.045 to 1.287
+     - 1.038 to 1.271
      - 1.248
-     - 1.019 to 1.380
+     - 1.014 to 1.362
    * - fast
-     - 0.748 to 0.906
-     - 0.878
-     - 0.709 to 0.948
+     - 0.733 to 0.910
+     - 0.862
+     - 0.696 to 0.947
 
 The nominal insertion is read from the Liberty views, at zero slew on
-``clk``. It runs from the clock pin of the memory ``u_bsum`` (``u_prod1`` at
-fast) to the register ``u_eig_b0.dout_q[6]``. The mean arrival is what the
-port budgets count from, as the views check reads it with the written
-constraints (``axi_clk``: 1.937, 1.259 and 0.879 ns). Both rest on the
-router's parasitics, which the views carry. The OCV arrivals are the
-earliest and the latest at any clock pin, memories included, in the own
-checks' timing sessions on the sign-off's extraction, in which the clock
-arrives later (mean 1.936 ns at slow against 1.908 ns). There the own clock
-tree check reads 2.179 ns of insertion and 0.433 ns of skew at slow, within
-the limits of 2.7 ns and 0.6 ns. The top's neighbours of the block should be
-clocked at the block's mean arrival, so that the budgets below hold as they
-are.
+``clk``. The mean arrival is what the port budgets count from, as the
+sign-off command reads it on its extraction (``axi_clk``: 1.946, 1.252 and
+0.870 ns). The OCV arrivals are the earliest and the latest at any clock
+pin, memories included, in the own checks' timing sessions on the
+sign-off's extraction. There the own clock tree check reads 2.158 ns of
+insertion and 0.428 ns of skew at slow, within the limits of 2.7 ns and
+0.6 ns. The capture registers behind their clock gates are counted with
+the rest; the channels' entries are moved up the tree until their
+registers meet the main tree (``doc/floorplan.rst``, Clock tree). The top's
+neighbours of the block should be clocked at the block's mean arrival, so
+that the budgets below hold as they are.
 
 ``axi_clk`` is made inside the block, by a clock gate on ``clk`` that
 ``axi_clk_en`` enables. The chip's clock generator drives ``axi_clk_en`` from
@@ -296,6 +295,18 @@ edges after its pin falls and ends two ``axi_clk`` edges after it rises. The
 block bounds each reset input by one ``clk`` period from its pin to the
 synchronizer and checks no hold on it, so the top may drive them from an
 asynchronous source.
+
+The AXI4-Lite ready outputs are gated by the core's synchronized reset
+(``s_axi_awready = (state == WRITE) & ~aw_held & core_rst_n``), so that no
+transfer is taken while the core is in reset. In functional mode that term
+comes from the last synchronizer stage, a register. In test mode the bypass
+hands ``rst_n`` straight to it, which makes a combinational path from the
+``rst_n`` pin to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in
+capture mode.
+The path is timed with the ports' budgets and was the worst path of any
+mode in release 2.0 (+0.600 ns). Release 2.1 keeps the gating and the
+bypass unchanged. The tester holds ``rst_n`` static in capture mode, so the
+path carries no transition there.
 
 Port budgets
 ------------
@@ -368,13 +379,13 @@ a mismatch, with ``trip`` high in every shift cycle.
 Spare cells and ECOs
 --------------------
 
-The block holds 83 groups of spare cells for metal-only changes, 664 cells
-in all (83 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
+The block holds 87 groups of spare cells for metal-only changes, 696 cells
+in all (87 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_and2_1``,
-``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 249 ``sg13g2_tielo`` cells that
+``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 261 ``sg13g2_tielo`` cells that
 tie their inputs low. Every register has a group within 150 um along the
 routing axes, from its centre to the centre of the group's farthest spare.
-The farthest register (``u_prod0.dout_q[32]``) is 137.3 um from its
+The farthest register (``u_comparator.c_limit[22]``) is 136.7 um from its
 nearest group, as ``make spares-count`` measures it (``doc/floorplan.rst``,
 section Spare cells). No spare is in use. The cells are named ``spare_*`` and
 stand in the netlist, the DEF and the GDS, but have no function. Their
@@ -488,9 +499,9 @@ Fast corner
 
 The kit characterizes the SRAMs' fast view at -55 C and the cells' at
 -40 C, so the block's fast timing and its fast Liberty view mix the two. The
-sign-off command's slack check reads a hold slack at fast of +0.097 ns at a
-port input (``s_axi_wdata[3]``, in shift) and +0.098 ns at the worst memory
-data input (``u_bsum``, ``A_DIN[13]``), and it rests on that mixed corner.
+sign-off command's slack check reads a hold slack at fast of +0.091 ns in
+every mode, at the worst memory data input (``u_mat_a1``, ``A_DIN[34]``),
+and it rests on that mixed corner.
 
 Hand-off views
 --------------
@@ -540,90 +551,40 @@ its net when it reads the netlist with the SPEF, and a top-level LVS against
 the netlist would miss it.
 
 ``scripts/check_views.py`` checks the views against the layout
-(``runs/views.rst``). On the views of run release-2.0 its three parts pass:
+(``runs/views.rst``), and ``make views-check`` runs it with the comparison
+of the layout and views with the release's checksums
+(``eco/release_2.1.sha256``). On the views of run release-2.1 its three
+parts pass (the release record gives the lines):
 
-- the abstract against the final DEF and the pin order (263 signal pins,
-  137 with gate area and 122 with diffusion area)
+- the abstract against the final DEF and the pin order (263 signal pins)
 - each Liberty view against the block's own timing at slow, typ and fast
-  (1,008 arcs at each corner, largest difference 0.38%, clock tree paths
-  within 0.5 ps)
-- each mode's written constraints against its sources at slow (largest
-  difference 0.2 ps at any endpoint)
+- each mode's written constraints against its sources at slow
 
-The comparison of the layout and views with the release's checksums
-(``eco/release_2.0.sha256``), which ``make views-check`` also makes, was not
-run on them.
-
-Revision 2.0's views against release 1.2.1's:
+Revision 2.1's views against release 2.0's:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Against release 1.2.1
+     - Against release 2.0
    * - ``sar_checker.lef``
-     - The same size, obstructions and supply pin shapes. The signal pins
-       follow the new pin order, and 256 pins have other antenna figures.
+     - The same size, pins, pin shapes, supply pin shapes and obstructions
+       (``make abstract-check``). 253 pins have other antenna figures, 51 of
+       them another gate or diffusion area.
    * - ``sar_checker_pins.txt``
-     - The same 263 pins on the same edges and in the same spans. 150 stand
-       at another position or layer, 59 of them on the other south layer.
+     - The same, byte for byte.
    * - ``sar_checker.gds``
-     - A new layout. Its TopMetal1 straps are release 1.2.1's, as the DEFs
-       show. The GDS files themselves were not compared.
+     - A new layout in the same outline, with release 2.0's TopMetal1
+       straps. The GDS files themselves were not compared.
    * - ``sar_checker.v``, ``sar_checker.spef``
      - A new synthesis, placement and routing, with other instance and net
        names.
    * - ``sar_checker_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - The same 263 pins and 510 arcs at each corner, with new values
-       (table below) and new pin capacitances, up to 53 fF on an input
-       (``dm_fwd_q[5]``) against 47 fF before.
+     - The same pins with new values. The arcs were not compared with
+       release 2.0's one by one; the top must time the block again with
+       the new views.
    * - ``sar_checker_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - The same clocks, delays and exceptions. The port delays count from
-       other reference registers (``u_input.g_slot[2].slot[12]`` and
-       ``u_axi.s_axi_rdata[7]`` in func and capture,
-       ``u_regs.cause_clear[7]`` in shift).
-
-The table gives the largest change of each kind of Liberty arc, read at
-0.0966 ns of input and clock slew and 20 fF on the outputs. A positive figure
-is a later output or a larger setup or hold requirement.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Clock to output, late
-     - Clock to output, early
-     - Setup
-     - Hold
-     - Clock tree path
-   * - slow
-     - +664 ps (``bs_data[24]`` rise)
-     - +408 ps (``trip`` rise)
-     - -308 ps (``s_axi_wdata[18]`` rise)
-     - +286 ps (``s_axi_wdata[18]`` rise)
-     - +47 ps (latest, fall)
-   * - typ
-     - +419 ps (``bs_data[24]`` rise)
-     - +239 ps (``trip`` rise)
-     - -185 ps (``s_axi_wdata[18]`` rise)
-     - +170 ps (``s_axi_wdata[18]`` rise)
-     - +38 ps (latest, fall)
-   * - fast
-     - +260 ps (``bs_data[24]`` rise)
-     - +135 ps (``trip`` rise)
-     - -120 ps (``scan_in[3]`` rise)
-     - +107 ps (``scan_in[3]`` rise)
-     - +33 ps (earliest, fall)
-
-At slow the median change is +83 ps (clock to output, late), -40 ps (setup)
-and +49 ps (hold). The bounds moved less: the latest clock to output
-went from 4.043 ns (``bs_data[47]``) to 4.086 ns (``bs_data[24]``), and the
-largest hold requirement from 1.382 to 1.442 ns. Over the whole tables, where
-the load runs up to 0.3 pF, the largest change is +1.12 ns (``bs_data[33]``
-rise at 0.26 pF, slow), where an output's driver changed size.
-
-The top must therefore read again all eleven views. The pin order and the
-abstract move its connections to the block, the Liberty views change the
-timing of nearly every port, the written constraints name other reference
-registers, and the GDS, netlist and SPEF are of a new layout.
+     - The same clocks, delays and exceptions; the reference registers of
+       the port delays may differ, since they are the registers nearest the
+       mean clock arrival of the new tree.

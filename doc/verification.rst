@@ -9,11 +9,39 @@ the test cases. The testbench drives the block through its ports only and
 compares every result, block sum, trip cause and trip time with the model or
 with the rules of the interface.
 
-The checkout holds revision 2.0 of the block, which reads ``ID`` as
+The checkout holds revision 2.1 of the block, which reads ``ID`` as
 0x5A4C0200 and refuses a start while any ``TRIP_CAUSE`` bit is latched.
 ``make test`` runs the model check, the check of the committed cases, the
 testbench with coverage and mutants through the sign-off command, and the
 fault bench.
+
+Revision 2.1 (change C2 in :doc:`design_review`) only gates the clocks of
+registers that hold their value, so the ports must behave exactly as in
+revision 2.0. The testbench, the cases and the fault bench are held in the
+project's lock at revision 2.0's files, and the sign-off's ``lock`` check
+compares them. What revision 2.1 was checked with:
+
+- the locked testbench, 12 of 12 runs on the RTL, and on the synthesized and
+  final netlists from four start states each (sign-off ``bench`` and
+  ``gatesim``);
+- the fault bench in full (``make fault-bench``) and as the sign-off's extra
+  bench;
+- mutants: 28 of 30 and 20 of 20 on the default draw, with the same two
+  survivors as revision 2.0 (below). Two mutants fell on the new gates and
+  were caught by ``axi``: ``vector_start`` stuck at 0 in the vector count's
+  gate enable, and ``u_mat_a1.read_q`` inverted. A mutant that holds one
+  of the new gates open (its enable stuck at 1) changes no port, costs only
+  power and would survive; none was drawn, and no test can catch one;
+- the netlists against the RTL (sign-off ``rtl`` and ``equiv``).
+
+A capture register now loads only in the cycle after its memory's read.
+The memory model (and the macro's Liberty) changes the read data only on a
+read, so the register holds what it would have loaded. The final netlist's
+simulation found one fault on the way: the layout flow had hung each outer
+memory's clock pin from its channel tree's root, which is now behind the
+capture registers' gate, so the memory missed accesses. 12 of the 24
+netlist runs failed (every final-netlist run) until the memory's branch was
+moved to the gate's free clock.
 
 Reference model
 ---------------

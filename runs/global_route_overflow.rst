@@ -733,3 +733,306 @@ six trials whose logs were kept (grt20-zones-none, grt20-second-pair,
 grt20-checker, grt20-checker-mouths, grt20-span-band-only, grt20-final);
 the others' detailed routes were not read. The trial runs were judged at
 global route and by the flow's own timing only.
+
+Revision 2.1
+------------
+
+Revision 2.1 gates the clocks of 756 registers for power and keeps release
+2.0's outline and pins. On release 2.0's flow with the new netlist and the
+fixed pins (run grt21-base, ``make finish`` from an empty folder, eight
+threads) the stage's first global route ended at 4 tracks on 4 edges and
+the incremental routes at 2, 2, 2 and 7. On a run of the same kind
+(grt21-gate-in-channel) global routing took 2.6% more wire than on release
+2.0's layout, and global placement 0.9% more, with no change of outline,
+pins or grid. The netlist's new clock gates and the
+small changes of placement that follow move the last tracks about, since
+the layout was at its limit: release 2.0's routes had been cleared with one
+track to spare (section Revision 2.0).
+
+The congestion reports placed the tracks in three kinds of place, all known
+from revision 2.0:
+
+- vertical edges in the Hermitian operand column (x 250 to 345 um, y 500 to
+  610 um), 13 or 14 tracks against 13 under a strap pair that keeps its
+  stacks and 18 against 17 beside it, where the input slots' bits and their
+  repair buffers run to the operand multiplexers (25 of the 50 cells at the
+  worst spot are ``sg13g2_a22oi_1``);
+- horizontal edges just below each inner stack's corner at the gap
+  (x 777 to 821 um and 885 to 979 um, y 860 to 930 um), 22 or 23 tracks
+  against 22, where the nets from the channel mouths turn along the band
+  and 68 ``rebuffer`` and 28 ``load_slew`` cells gathered in 60 um beside
+  the north-west corner;
+- vertical edges at the east end of the checker zone (x 936 to 1065 um,
+  y 620 to 790 um), 12 against 11.
+
+Two faults of the flow came out on the way. A read path from ``u_mat_a0``'s
+channel to ``a_s1`` came out of placement at -0.239 ns, because one buffer
+of a repair chain stayed outside the channel fence while its neighbours
+joined it, and was legalized below the inner memory; repair buffers now join
+a fence link by link (``flow/fence_buffers.tcl``), and the same path placed
+at +0.701 ns. A placement with a keep-out crashed in the register copy stage
+when a register had fewer loads than the parts that their weight asked for
+(``flow/register_copies.tcl`` now asks for no more parts than loads).
+
+Fix
+~~~
+
+- Below each inner stack's corner the rails keep no stack under the first
+  two strap pairs in the band's top 70 um, and cells keep out of 100 um by
+  30 um just below the inner memory's capture rows (``flow/rail_stacks.tcl``).
+- The checker zone reaches 200 um from the gap instead of 170 um.
+- In the middle half of the Hermitian operand cells each way, and 20 um
+  round it, the rails keep no stack (``flow/operand_stacks.tcl``); the rest
+  of the operand zone keeps release 2.0's columns.
+- Global routing weighs every net alike (``-critical_nets_percentage 0``).
+- The stage makes no repair at global route (``SKIP_INCREMENTAL_REPAIR``).
+  Its setup repair read the router's pessimistic estimates and resized 3,848
+  cells and rebuilt 459 cones for paths that met, and each such round
+  brought a track or two back. Setup is repaired after the tree, and hold
+  after the tree and after routing on the extracted layout.
+
+The clock structure of the channels changed on the way (``doc/floorplan.rst``,
+section Clock tree), and each change of the tree moved the last tracks again, so the
+trials below run in two rounds: the first on the tree of commit eec5c0e,
+the second on the tree whose channel registers meet the skew target.
+
+No strap, pitch, supply pin or layer adjustment changed.
+
+Trials
+~~~~~~
+
+All runs are ``make finish`` from an empty folder on eight threads with the
+netlist of commit 55d03f2, judged in ``5_1_grt.log`` and the congestion
+reports. The second round (from grt21-clock-retap) placed the same as the
+first round's last run and changed only the tree and what follows it, until
+grt21-densest-half. "First" is the stage's first route after its extra iterations,
+the incremental routes follow the repairs of the stage and the final
+design-rule repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from the run before it
+     - First
+     - Incremental routes
+     - Placed setup (ns)
+   * - grt21-base
+     - release 2.0's flow, fixed pins and outline, the channel gate outside
+       the channel
+     - 4 on 4
+     - 2, 2, 2, 7
+     - -0.239
+   * - grt21-gate-in-channel
+     - the channel's clock gate and enable register moved into the channel
+       at the tree
+     - 7
+     - 4, 3, 3, 4
+     - -0.239
+   * - grt21-padding-3
+     - Hermitian operand cells padded by three sites; gate and enable
+       register in the fence from the floorplan
+     - 12
+     - 6, 5, 5, 5
+     - not read
+   * - grt21-iterations
+     - padding back to two, 100 congestion rounds (the router stopped
+       after 6 extra rounds either way)
+     - 3
+     - 8, 1, 1
+     - -0.239
+   * - grt21-fence-chain
+     - repair buffers join a fence link by link
+     - 4
+     - 5, 11, 3, 4
+     - 0.701
+   * - grt21-corner-1
+     - no stack under the first strap pair below each stack corner
+     - 1
+     - 1, 1, 1, 1
+     - 0.549
+   * - grt21-keep-out-60
+     - cells kept out of 60 um by 30 um below the corners; copy stage fix
+     - 2
+     - 0, 0, 0
+     - 0.729
+   * - grt21-keep-out-100
+     - keep-out 100 um wide
+     - 1
+     - 0, 0, 0
+     - 0.531
+   * - grt21-corner-2
+     - grt21-keep-out-60 with two pairs bare below each corner
+     - 1
+     - 1, 0, 0
+     - 0.732
+   * - grt21-corner-2-keep-out-100
+     - both
+     - 0
+     - 0, 2, 2
+     - 0.642
+   * - grt21-margin-200
+     - checker zone to 200 um
+     - 1
+     - 0, 0, 0
+     - 0.526
+   * - grt21-thirds
+     - grt21-corner-2-keep-out-100 with every third pair over the
+       Hermitian operands (spans up to three pitches)
+     - 1
+     - 2, 0, 0
+     - 0.640
+   * - grt21-thirds-margin-200
+     - grt21-margin-200 with every third pair over the Hermitian operands
+     - 1
+     - 1, 0, 0
+     - 0.530
+   * - grt21-thirds-padding-1
+     - as the last, operand multiplexers padded by one site
+     - 2
+     - 1, 0, 0
+     - 0.745
+   * - grt21-thirds-shifted
+     - as grt21-thirds-margin-200, the kept third moved by one pair
+     - 1
+     - 1, 4, 0
+     - 0.528
+   * - grt21-slack-blind-thirds
+     - grt21-thirds-margin-200, routes weigh every net alike
+     - 0
+     - 0, 1, 1
+     - 0.530
+   * - grt21-slack-blind-bare
+     - as the last, no stack over the Hermitian operands
+     - 0
+     - 0, 0, 0
+     - 0.524
+   * - grt21-slack-blind
+     - grt21-margin-200 (columns over the operands), routes weigh every
+       net alike
+     - 0
+     - 0, 0, 0
+     - 0.526
+   * - grt21-slack-blind-corner-1
+     - as grt21-slack-blind, one bare pair below each corner
+     - 1
+     - 1, 1, 1
+     - not read
+   * - grt21-slack-blind-margin-170
+     - as grt21-slack-blind, checker zone to 170 um
+     - 0
+     - 0, 1, 1
+     - not read
+   * - grt21-clock-retap
+     - grt21-slack-blind with the channel entries moved up the built tree
+       (own clock check: skew 0.693 ns)
+     - 0
+     - 0, 0, 0
+     - 0.526
+   * - grt21-clock-chain
+     - the channel memories on a free chain one stage shorter than their
+       registers' (skew 0.423 ns, passes)
+     - 1
+     - 0, 0, 1
+     - 0.526
+   * - grt21-clock-chain-thirds
+     - as the last, every third pair over the Hermitian operands
+     - 1
+     - 1, 0, 0
+     - 0.526
+   * - grt21-densest-half
+     - grt21-clock-chain, no stack in the operands' densest half and 20 um
+       round it
+     - 0
+     - 0, 2, 0
+     - 0.538
+   * - grt21-densest-half-tight
+     - as the last, without the 20 um
+     - 0
+     - 0, 2, 2
+     - not read
+   * - grt21-final
+     - grt21-densest-half, no repair at global route
+     - 0
+     - 0
+     - 0.538
+
+Each trial that ended over moved its last track rather than adding to it,
+which is how a layout at its limit behaves, so we kept to changes that the
+congestion reports pointed at and took the first one that cleared every
+route. With no repair at global route the stage has one incremental route,
+after its power recovery. The release run repeated grt21-final exactly
+(runs/release_2.1.rst).
+
+Static drop
+~~~~~~~~~~~
+
+``make ir-feed`` on three of the trials, figures ``VDD`` / ``VSS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Workload, flow resistances
+     - Workload, kit resistances
+     - Default activity, flow resistances
+     - Default activity, kit resistances
+   * - ir-feed-grt20-final (release 2.0)
+     - 0.679% / 0.412%
+     - 0.150% / 0.129%
+     - 1.735% / 2.720%
+     - 1.575% / 1.423%
+   * - ir-feed-grt21-slack-blind-thirds
+     - 0.558% / 0.418%
+     - 0.099% / 0.092%
+     - 4.783% / 6.623%
+     - 1.900% / 2.090%
+   * - ir-feed-grt21-slack-blind-bare
+     - 0.609% / 0.476%
+     - 0.106% / 0.108%
+     - 10.145% / 11.457%
+     - 2.742% / 3.325%
+   * - ir-feed-grt21-slack-blind
+     - 0.560% / 0.329%
+     - 0.103% / 0.087%
+     - 4.903% / 5.757%
+     - 1.923% / 2.005%
+   * - ir-feed-grt21-densest-half
+     - 0.516% / 0.365%
+     - 0.091% / 0.090%
+     - 2.950% / 4.765%
+     - 1.555% / 1.839%
+   * - ir-feed-grt21-final
+     - 0.531% / 0.375%
+     - 0.094% / 0.092%
+     - 3.685% / 2.855%
+     - 1.575% / 1.711%
+
+The workload's drop at the stated feed fell with the workload's power
+(17.6 mW against 23.7 mW) and stays within the block's 1% share in every
+trial. At the default activity (about 200 to 234 mW, twelve times the
+workload) the bare rails below the stack corners and at the wider checker
+zone's east end raise the drop with the flow's resistances from 1.7% / 2.7%
+to 3.7% / 2.9% on the final layout, and clearing all the Hermitian
+operands' stacks raised it to 10.1% / 11.5%, which is why only their
+densest half is bare. No limit applies to the default activity's figure;
+the top level should know it for test modes that toggle more than the
+workload.
+
+Margin
+~~~~~~
+
+The router reports only edges over capacity, so the margin is read two
+ways. Trials one change away from a clean layout ended one or two tracks
+over on one or two edges (grt21-slack-blind-corner-1,
+grt21-slack-blind-margin-170, grt21-densest-half-tight), so the margin is
+still about one track. The router's routability check
+(``tools/README.rst``), which routes a copy of the layout without timing,
+gives the tightest area's demand against the capacity that detailed
+routing fills with ease: 107% on release 2.0's ``5_1_grt.odb`` (at 849.6,
+1008.0 to 878.4, 1036.8 um, in the gap between the north stacks) and
+109% on grt21-final's (835.2, 979.2 to 864.0, 1008.0 um, the same gap),
+with 0% of the die over 100% in both; its own route of grt21-final left one
+gcell edge short of tracks, where release 2.0's left none.
+Detailed routing ended with 0 violations on grt21-final; the trials'
+detailed routes were not read.

@@ -205,6 +205,60 @@ release 2.0 against 753, on the new placement of revision 2.0. We have not
 traced why it chose buffers over inverters there. A tree of release
 1.2.1's make-up should give back about 0.7 mW, which has not been tried.
 
+What can be recovered
+---------------------
+
+Part of the power is fixed by the architecture. The memories' 2.68 mW
+follow the reads that the specification requires: every step of both
+channels reads a matrix or eigenvector word and a product word, and the
+Hermitian unit writes 16 words a vector. No memory is enabled in a cycle
+that reads or writes nothing, and its clock pin draws no power then, so
+there is nothing to gate at the macros themselves. The pipeline registers
+of the arithmetic stages already sit behind clock gates that open only for a
+valid step (``a_s1_prod`` is clocked in 43.7% of cycles), and a flip-flop
+clocked every cycle whose output changes often, such as the sequencer's step
+counts, has to clock.
+
+The candidates below were estimated from these tables before any change was
+tried. A register clocked on every cycle costs about 5.8 uW, of which about
+5 uW goes when its clock is gated off, and the free-running tree above it
+costs about 1.5 uW a register more (5.4 mW of free-running tree for some
+3,600 sinks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Candidate
+     - Estimate (mW)
+     - Reason in the tables
+   * - Gate the eight memories' capture registers with the read of the
+       cycle before
+     - 2.4 + 0.8
+     - 512 flip-flops clocked on every cycle for 3.0 mW, while each memory
+       is read in at most 22% of cycles and holds its output between reads
+   * - Gate channel A's and B's ``RESULT_SHIFT`` copies and saturation masks
+       when they differ from the register
+     - 0.6 + 0.15
+     - 108 flip-flops clocked on every cycle for 0.62 mW, output never
+       changing on the workload
+   * - Gate the AXI read data, memory read data, vector and block counts
+       and the block-sum addend on their loads
+     - 0.65 + 0.15
+     - 136 flip-flops with an enable held by a multiplexer and clocked on
+       every cycle, 0.76 mW
+   * - Rebuild the clock tree's last stage from inverters as in 1.2.1
+     - up to 0.7
+     - see above; not tried, since the gating removes most of the
+       free-running tree's sinks
+   * - Operand isolation in the multipliers
+     - under 0.2
+     - combinational power is 5.6 mW in all, and the multiplier operands
+       already come from gated registers that hold between steps
+
+The first three were taken together (commit 55d03f2); their outcome is in
+the release 2.1 record.
+
 Estimates before routing
 ------------------------
 

@@ -76,11 +76,11 @@ ir-feed-6c60bf1,2026-12-26,6c60bf1,GDS and feed analysis,,,,,,,,stated feed: wor
 grt-ongrid,2026-12-26,2a7131a with the rail via stacks on the routing tracks (-ongrid Metal2 to Metal5),GDS,,,,13 tracks on 12 edges,0,,,flow only; not used
 grt-min-width,2026-12-26,2a7131a with minimum-width metal in the rail via stacks (-min_width_layers Metal2 to Metal5),GDS,,,,6 tracks on 6 edges,0,,,flow only; vertical resources +4%; the 6 left are horizontal edges beside strap pairs (5) and in the input unit (1); not signed off and not used
 equiv-rev2-synthesis,2026-12-26,working tree of a1af0e5 (change C1),equivalence of the release 1.1 layout and the ECO layout against three syntheses of the new RTL,,,,,,,,"plain synthesis, with release 1.1's operator choices (44 of 46 operators followed) and with the two changed keys carried over (46 of 46): each leaves the same 42 registers of lane 1's products undecided; against release 1.1's synthesis all but the 7 changed registers proved in 43 s"
-eco-rev2-first-order,2026-12-26,working tree before 7c23142,ECO variant,0.640,0,0.103,,0,,,"change file with the cause tree first: run-request mux 229 um away; touched paths -1.42 ns at slow with the router's parasitics (final order: -1.10 ns); not used"
+eco-rev2-first-order,2026-12-26,working tree before 7c23142,ECO variant,0.640,0,0.103,,0,,,change file with the cause tree first: run-request mux 229 um away; touched paths -1.42 ns at slow with the router's parasitics (final order: -1.10 ns); not used
 rev2-working,2026-12-26,working tree of 96d186d,GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make signoff --record: frozen PASS (0 cells added removed resized moved; 50 nets rerouted); equiv OPEN (tool row); faults FAIL (the change file's faults ran in build/flow, fixed in 858e6ee); spare reach open"
-release-1.2,2026-12-26,60a8aff (clean checkout),GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN 30 checks passed and equiv open (tool row); base matched release 1.1's checksums; every own check passes but the spare reach (open); equivalence check of tools/ EQUIVALENT; runs/signoff.csv unchanged (runs/release_1.2.rst)"
-eco-synth-E1,2026-12-26,rtl/ of eb168df (change C1) with release 1.1's operator choices,synthesis and equiv of the release 1.2 layout,,,,,,423876,29766,"-like with lane 1's entries re-keyed and their A and B arrival groups swapped: the same 42 registers undecided in 633 s (runs/eco_equivalence_1.2.1.rst)"
-eco-synth-A3,2026-12-26,rtl/ of eb168df with the four stage-1 Hermitian products as release 1.1's cells,synthesis and equiv of the release 1.2 layout,,,,,,424423,29849,"3590 of 3590 registers proved in 25 s; not taken: a generated gate-level file beside the RTL (runs/eco_equivalence_1.2.1.rst)"
+release-1.2,2026-12-26,60a8aff (clean checkout),GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN 30 checks passed and equiv open (tool row); base matched release 1.1's checksums; every own check passes but the spare reach (open); equivalence check of tools/ EQUIVALENT; runs/signoff.csv unchanged (runs/release_1.2.rst)
+eco-synth-E1,2026-12-26,rtl/ of eb168df (change C1) with release 1.1's operator choices,synthesis and equiv of the release 1.2 layout,,,,,,423876,29766,-like with lane 1's entries re-keyed and their A and B arrival groups swapped: the same 42 registers undecided in 633 s (runs/eco_equivalence_1.2.1.rst)
+eco-synth-A3,2026-12-26,rtl/ of eb168df with the four stage-1 Hermitian products as release 1.1's cells,synthesis and equiv of the release 1.2 layout,,,,,,424423,29849,3590 of 3590 registers proved in 25 s; not taken: a generated gate-level file beside the RTL (runs/eco_equivalence_1.2.1.rst)
 eco-synth-try,2026-12-26,working tree of e722c0f,ECO synthesis and equiv of the release 1.2 layout,,,,,,,29802,"release 1.1 synthesis with 7 registers' cones from the patched synthesis: equiv 6 of 6 in 20 s, rtl 7 of 7; tools/ equivalence EQUIVALENT in 43 s, NOT-EQUIVALENT with host_error left out"
 signoff-n-e722c0f,2026-12-26,working tree of e722c0f,GDS and sign-off,0.5411,0,0.0873,8 tracks on 8 edges (base),0,593479,40704,"make -n signoff: recursive make lines ran the sign-off command for real, the own checks only as text; faults FAIL on both levels because the fault commands inherited -n; every other check passed on both levels, equiv included; not a sign-off"
 spares-count-1.1,2026-12-26,final DEF of release 1.1 (build of e722c0f),study of spare groups,,,,,,,,"groups for 150 um along the axes to every register: bound 40, best cover 46, greedy 65; two in reach: 80, 94, 126; script outside the repository (runs/spares_count.rst)"
@@ -102,3 +102,37 @@ signoff-2.0-pre,2026-12-26,files of 53a8f80 with eco/release_2.0.sha256 (copy in
 release-2.0,2026-12-26,6e2432f (clone of depth 1),GDS and sign-off,0.6002,0,0.0967,0 (every route of the stage),0,591932,40988,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check (22 min 5 s); --release: SIGNOFF PASS 31 checks faults 11/11 record 18/18 (16 min 52 s); views-check PASS 16 of 16 files equal eco/release_2.0.sha256 (2 min 38 s); spares 83 groups farthest register 137.3 um; power 23.66 mW; ir 0.148%
 eco-chain-smoke-2.0,2026-12-26,5f83fb9 (layout and synthesis of 6e2432f),ECO copy and ECO synthesis,,,,,,,29822,"make eco-synth with a patch that changes one comment of rtl/reg_file.sv and one register (u_regs.host_error): copy made, patched synthesis, 48 cells copied and 4 removed (39 s); make netlist-equivalence of the ECO synthesis against the copy's RTL: EQUIVALENT (10 s); patch and register list not committed"
 gatesim-dce2604,2026-12-26,dce2604 on the layout of 6e2432f (build/flow),sign-off gatesim,,,,,,,,signoff --only gatesim with the bench of dce2604 on the synthesized and final netlists: PASS 24 of 24 (98 s)
+power-trial-55d03f2,2026-12-26,working tree of 55d03f2 with the flow of 2497974 and a first fix of the channel clock tree (build/flow),GDS and sign-off power,,,,,,,,"signoff --only power: 18.561 mW (clock 4.557, registers 5.754, combinational 5.573, memories 2.676) against release 2.0's 23.664; gatesim 24 of 24; before it the same run without the clock tree fix failed the workload on the final netlist (memory clock on the gated root)"
+grt21-base,2026-12-26,55d03f2 with the flow of 98e9bdd and the channel memory clock on the gate's free clock,GDS,,,,4 first; 2 2 2 7 incremental,0,,,placed -0.239 ns (a_s1; fence chain fault)
+grt21-gate-in-channel,2026-12-26,"as grt21-base, gate and enable register moved into the channel at the tree",GDS,,,,7 first; 4 3 3 4,,,,
+grt21-padding-3,2026-12-26,gate and enable register in the fence from the floorplan; Hermitian operand padding 3 sites,GDS,,,,12 first; 6 5 5 5,,,,worse than two sites
+grt21-iterations,2026-12-26,padding 2; GLOBAL_ROUTE_ARGS with 100 congestion rounds,GDS,,,,3 first; 8 1 1,,,,the router stopped after 6 extra rounds as with 30; setting dropped
+grt21-fence-chain,2026-12-26,repair buffers join a channel fence link by link,GDS,,,,4 first; 5 11 3 4,,,,placed +0.701 ns
+grt21-corner-1,2026-12-26,no stack under the first strap pair below each inner stack corner (70 um),GDS,,,,1 first; 1 1 1 1,,,,placed +0.549 ns
+grt21-keep-out-60,2026-12-26,cells kept out of 60 x 30 um below the corners; register copy part clamp,GDS,,,,2 first; 0 0 0,,,,"placed +0.729 ns; a keep-out over the capture rows failed detailed placement first (DPL-0033, fixed capture registers)"
+grt21-keep-out-100,2026-12-26,keep-out 100 um wide,GDS,,,,1 first; 0 0 0,,,,placed +0.531 ns
+grt21-corner-2,2026-12-26,"keep-out 60, two bare pairs below each corner",GDS,,,,1 first; 1 0 0,,,,placed +0.732 ns
+grt21-corner-2-keep-out-100,2026-12-26,both,GDS,,,,0 first; 0 2 2,,,,placed +0.642 ns
+grt21-margin-200,2026-12-26,checker zone to 200 um from the gap,GDS,,,,1 first; 0 0 0,,,,placed +0.526 ns
+grt21-thirds,2026-12-26,grt21-corner-2-keep-out-100 with every third pair over the Hermitian operands,GDS,,,,1 first; 2 0 0,,,,placed +0.640 ns
+grt21-thirds-margin-200,2026-12-26,grt21-margin-200 with every third pair over the Hermitian operands,GDS,,,,1 first; 1 0 0,,,,placed +0.530 ns
+grt21-thirds-padding-1,2026-12-26,"as the last, operand multiplexers padded by one site",GDS,,,,2 first; 1 0 0,,,,placed +0.745 ns
+grt21-thirds-shifted,2026-12-26,"as grt21-thirds-margin-200, kept third moved by one pair",GDS,,,,1 first; 1 4 0,,,,placed +0.528 ns
+grt21-slack-blind-thirds,2026-12-26,grt21-thirds-margin-200 with -critical_nets_percentage 0,GDS,,,,0 first; 0 1 1,,,,"ir-feed: workload 0.558% / 0.418%, default activity 4.783% / 6.623% (flow resistances)"
+grt21-slack-blind-bare,2026-12-26,"as the last, no stack over the Hermitian operands",GDS,,,,0 (every route),,,,"ir-feed: workload 0.609% / 0.476%, default activity 10.145% / 11.457%; not taken"
+grt21-slack-blind,2026-12-26,grt21-margin-200 with -critical_nets_percentage 0 (flow of eec5c0e),GDS and sign-off,,,,0 (every route),0,,,"placed +0.526 ns; ir-feed workload 0.560% / 0.329%, kit 0.103% / 0.087%, default activity 4.903% / 5.757%, kit 1.923% / 2.005%; routability check (tools/README.rst) tightest area 104% (2 edges short in its own route); make signoff in build/flow repeated it (same final DEF and netlist sha256) and failed the own clock-tree check (skew 0.917 ns: the channels' capture registers 0.45 ns late behind their gate) and the cell area (621,701 um2: timing repair rebuilt logic for the late registers)"
+grt21-slack-blind-corner-1,2026-12-26,"as grt21-slack-blind, one bare pair below each corner",GDS,,,,1 first; 1 1 1,,,,
+grt21-slack-blind-margin-170,2026-12-26,"as grt21-slack-blind, checker zone to 170 um",GDS,,,,0 first; 0 1 1,,,,
+ir-feed-grt21-slack-blind-thirds,2026-12-26,layout of grt21-slack-blind-thirds,make ir-feed,,,,,,,,"workload 0.558% / 0.418% (kit 0.099% / 0.092%), default activity 4.783% / 6.623% (kit 1.900% / 2.090%); PASS"
+ir-feed-grt21-slack-blind-bare,2026-12-26,layout of grt21-slack-blind-bare,make ir-feed,,,,,,,,"workload 18.856 mW 0.609% / 0.476% (kit 0.106% / 0.108%), default activity 234.2 mW 10.145% / 11.457% (kit 2.742% / 3.325%); PASS"
+ir-feed-grt21-slack-blind,2026-12-26,layout of grt21-slack-blind,make ir-feed,,,,,,,,"workload 18.183 mW 0.560% / 0.329% (kit 0.103% / 0.087%), default activity 225.0 mW 4.903% / 5.757% (kit 1.923% / 2.005%); PASS"
+grt21-clock-latency,2026-12-26,"grt21-slack-blind, the channel tree's memory and enable register on a free buffer beside the gate, a latency of -0.45 ns on each channel entry for the tree builder",GDS,,,,1 first; 0 0 0,,,,the builder kept the latency on the entry pins as an ideal clock (it converts only register and memory pins); channel registers 2.18 and 2.46 ns
+grt21-clock-unset,2026-12-26,"as the last, the entries' latency taken off after the tree",GDS,,,,1 first; 0 0 0,,,,"own clock check: skew 0.808 ns (eig_b0 capture registers 2.46 ns, enable registers 1.65 ns)"
+grt21-clock-retap,2026-12-26,no latency; each channel entry moved up the built tree while its registers arrive after the main tree's latest (2 levels each); memory and enable register on one free buffer,GDS,,,,0 (every route),,,,"own clock check: skew 0.693 ns, the channel memories and enable registers 0.65 ns ahead of their registers (1.435 ns)"
+grt21-clock-chain,2026-12-26,free chain one stage shorter than the gate and the levels below it; enable register on the memory's buffer,GDS,,,,1 first; 0 0 1,,,,"own clock check: insertion 2.219 ns, skew 0.423 ns PASS; last track at the Hermitian operands (strap pair 6)"
+grt21-clock-chain-thirds,2026-12-26,"as the last, every third pair over the Hermitian operands",GDS,,,,1 first; 1 0 0,,,,same edge
+grt21-densest-half,2026-12-26,grt21-clock-chain with no stack in the middle half of the Hermitian operand cells each way and 20 um round it,GDS,,,,0 first; 0 2 0,,,,"the overflow moved to the gap between the north stacks after the stage's setup and hold repair (3,848 cells resized, 459 cones rebuilt, 115 hold buffers); ir-feed: workload 17.904 mW 0.516% / 0.365% (kit 0.091% / 0.090%), default activity 205.4 mW 2.950% / 4.765% (kit 1.555% / 1.839%)"
+grt21-densest-half-tight,2026-12-26,"as the last, the box without the 20 um",GDS,,,,0 first; 0 2 2,,,,
+grt21-final,2026-12-26,grt21-densest-half with SKIP_INCREMENTAL_REPAIR = 1 (no repair at global route),GDS,0.418,0,0.091,0 (every route),0,,,"flow's figures: slow setup 0.418 ns, fast hold 0.091 ns after the routed hold repair (65 buffers), memory inputs 0.091 to 0.122 ns at fast; make signoff in build/flow on a copy of this layout; routability check (tools/README.rst) tightest area 109% (1 edge short in its own route)"
+ir-feed-grt21-densest-half,2026-12-26,layout of grt21-densest-half,make ir-feed,,,,,,,,"workload 17.904 mW 0.516% / 0.365% (kit 0.091% / 0.090%), default activity 205.4 mW 2.950% / 4.765% (kit 1.555% / 1.839%); PASS"
+ir-feed-grt21-final,2026-12-26,layout of grt21-final,make ir-feed,,,,,,,,"workload 17.601 mW 0.531% / 0.375% (kit 0.094% / 0.092%), default activity 200.5 mW 3.685% / 2.855% (kit 1.575% / 1.711%); PASS"

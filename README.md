@@ -21,6 +21,11 @@ bars are the TopMetal1 supply straps.
 
 ## Targets and results
 
+Revision 2.1, a drop-in replacement for release 2.0 that draws 17.7 mW on
+the workload against 23.7 mW (clock gating, change C2), is the release
+candidate of this commit; its record follows the release run. Until then the
+table below is release 2.0's.
+
 The released design is revision 2.0 (release 2.0, commit 6e2432f), the
 block's second full-layer spin: change C1 is in the RTL, `ID` reads
 0x5A4C0200, and the whole block is placed and routed again, with spare
@@ -200,7 +205,7 @@ and their use are described in `tools/README.rst`.
 | `tb/` | self-checking testbench, fault-injection bench, four-state bench |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | layout flow settings and hooks, the ECO script |
-| `eco/` | change files and patches of a change on the 2.0 base (an empty one), checksums of the 2.0 layout and views |
+| `eco/` | the empty change file, checksums of the 2.1 layout and views (the next ECO base) and of 2.0's, release 2.0's abstract |
 | `scripts/` | the project's own checks, the ECO copy and ECO synthesis scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs, run records, pictures |
