@@ -264,9 +264,10 @@ The plan estimated 31,000 placed cells. Synthesis of the block at LANES = 4
 counts 29,594 cells (26,459 without buffers, inverters and ties, 3,504
 flip-flops, 47 clock gates), and the routed layout holds 36,157 placed
 instances with the repair buffers, the hold cells and the ties of the
-macros' unused pins. At LANES = 2 synthesis counts 23,424 cells. These
-counted figures replace the planned size, and the floorplan is sized from
-them.
+macros' unused pins. At LANES = 2 synthesis counts 23,424 cells. Revision
+2.1 synthesizes to 29,690 cells with 3,512 flip-flops and 62 clock gates.
+These counted figures replace the planned size, and the floorplan was sized
+from them.
 
 Input unit
 ~~~~~~~~~~
@@ -342,10 +343,13 @@ a point reach the comparator in the same cycle, without delay registers. The
 last read of point p by channel B is at edge ``R(p) = S + 16p + 16``.
 
 Each memory output is captured by a register at the macro's pin edge, one
-edge after the read. The weights and the limit are read from ``u_wlim`` in
-fixed steps of channel B's point, the weights of point p (word p) in step 1
-and its limit (word 32 + p) in step 8. Channel B keeps the weights in a
-second register until the point's last weight product.
+edge after the read. The register is clocked only at that edge, through a
+clock gate that the read of the cycle before opens, since the macro holds
+its output from one read to the next (revision 2.1). The weights and the
+limit are read from ``u_wlim`` in fixed steps of channel B's point, the
+weights of point p (word p) in step 1 and its limit (word 32 + p) in step 8.
+Channel B keeps the weights in a second register until the point's last
+weight product.
 
 The trip latency counts from ``R(p)`` to the rising edge of the ``trip``
 register, which drives the pin through one OR gate with ``test_mode``. It is
@@ -553,4 +557,8 @@ In test mode the reset synchronizers are bypassed by the reset ports. Every
 flip-flop is a scan flip-flop, and every clock gate is ``sg13g2_slgcp_1``
 with its test enable on ``scan_en``. Registers with a common enable are
 clock-gated (input capture, Hermitian unit, each channel's pipeline,
-configuration, block-sum unit).
+configuration, block-sum unit). Revision 2.1 gates as well the memories'
+capture registers, each channel's copies of ``RESULT_SHIFT`` and its
+saturation mask (clocked when ``RESULT_SHIFT`` differs from them), the
+vector and block counts, the AXI4-Lite read data, the memory read data and
+the block-sum addend, for power (``doc/design_review.rst``, C2).

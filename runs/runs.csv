@@ -136,3 +136,9 @@ grt21-densest-half-tight,2026-12-26,"as the last, the box without the 20 um",GDS
 grt21-final,2026-12-26,grt21-densest-half with SKIP_INCREMENTAL_REPAIR = 1 (no repair at global route),GDS,0.418,0,0.091,0 (every route),0,,,"flow's figures: slow setup 0.418 ns, fast hold 0.091 ns after the routed hold repair (65 buffers), memory inputs 0.091 to 0.122 ns at fast; make signoff in build/flow on a copy of this layout; routability check (tools/README.rst) tightest area 109% (1 edge short in its own route)"
 ir-feed-grt21-densest-half,2026-12-26,layout of grt21-densest-half,make ir-feed,,,,,,,,"workload 17.904 mW 0.516% / 0.365% (kit 0.091% / 0.090%), default activity 205.4 mW 2.950% / 4.765% (kit 1.555% / 1.839%); PASS"
 ir-feed-grt21-final,2026-12-26,layout of grt21-final,make ir-feed,,,,,,,,"workload 17.601 mW 0.531% / 0.375% (kit 0.094% / 0.092%), default activity 200.5 mW 3.685% / 2.855% (kit 1.575% / 1.711%); PASS"
+signoff-2.1-first,2026-12-26,files of eec5c0e (build/flow),GDS and sign-off,0.3801,0,0.0781,0 (every route of the stage),0,621701,43535,"make signoff: 29 checks PASS, faults ERROR (clock_buffers_weakened: the clock-tree check fails without the fault) and record FAIL; own clock-tree-check FAIL (skew 0.917 ns, the channel capture registers late behind their gate); cell area over release 2.0's (timing repair rebuilt logic); power 18.29 mW; led to 1a6136a"
+signoff-2.1-pre,2026-12-26,files of 1a6136a on a copy of the grt21-final layout (build/flow),GDS and sign-off,0.5027,0,0.0909,0 (every route of the stage),0,585238,40301,"make signoff: 30 checks PASS, faults 11 of 11, record FAIL on power_mw (17.719 against 23.664) and excepted_endpoints (3270 against 3242) alone, renewed by --record at the release; every own check PASS (clock 2.158 / 0.428 ns, abstract 265 pins 629 shapes); views and eco/release_2.1.sha256 written from this build"
+ci-117f584,2026-12-26,"clone of 117f584, empty HOME",make test (.ci/run),,,,,,,,"CI_RC=0 in 4 min 39 s, while the release run used eight threads"
+release-2.1,2026-12-26,117f584 (clone of depth 1),GDS and sign-off,0.5027,0,0.0909,0 (every route of the stage),0,585238,40301,"make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check, abstract check among them (21 min 48 s); --release: SIGNOFF PASS 31 checks faults 12/12 record 18/18 goals 6/6 (9 min 43 s); views-check PASS 16 of 16 files equal eco/release_2.1.sha256 (2 min 43 s); power 17.72 mW (goal 21.3; 2.0: 23.66); clock 2.158 / 0.428 ns; spares 87 groups farthest register 136.7 um; ir 0.093%"
+ir-feed-2.1,2026-12-26,layout of release-2.1 (its clone),make ir-feed,,,,,,,,"workload 17.601 mW 0.531% / 0.375% (kit 0.094% / 0.092%), default activity 200.5 mW 3.685% / 2.855% (kit 1.575% / 1.711%); PASS; equal to ir-feed-grt21-final (3 min 34 s)"
+power-table-2.1,2026-12-26,sign-off output of release-2.1,make power-table,,,,,,,,"PASS total 17.719 mW against power_mw, groups within 0.1%"
