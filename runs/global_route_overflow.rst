@@ -802,7 +802,7 @@ Trials
 ~~~~~~
 
 All runs are ``make finish`` from an empty folder on eight threads with the
-netlist of commit 55d03f2, judged in ``5_1_grt.log`` and the congestion
+netlist of commit 53fc38f, judged in ``5_1_grt.log`` and the congestion
 reports. The second round (from grt21-clock-retap) placed the same as the
 first round's last run and changed only the tree and what follows it, until
 grt21-densest-half. "First" is the stage's first route after its extra iterations,

@@ -256,7 +256,7 @@ costs about 1.5 uW a register more (5.4 mW of free-running tree for some
      - combinational power is 5.6 mW in all, and the multiplier operands
        already come from gated registers that hold between steps
 
-The first three were taken together (commit 55d03f2); their outcome is in
+The first three were taken together (commit 53fc38f); their outcome is in
 the release 2.1 record.
 
 Estimates before routing

@@ -102,8 +102,8 @@ signoff-2.0-pre,2026-12-26,files of 53a8f80 with eco/release_2.0.sha256 (copy in
 release-2.0,2026-12-26,6e2432f (clone of depth 1),GDS and sign-off,0.6002,0,0.0967,0 (every route of the stage),0,591932,40988,make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check (22 min 5 s); --release: SIGNOFF PASS 31 checks faults 11/11 record 18/18 (16 min 52 s); views-check PASS 16 of 16 files equal eco/release_2.0.sha256 (2 min 38 s); spares 83 groups farthest register 137.3 um; power 23.66 mW; ir 0.148%
 eco-chain-smoke-2.0,2026-12-26,5f83fb9 (layout and synthesis of 6e2432f),ECO copy and ECO synthesis,,,,,,,29822,"make eco-synth with a patch that changes one comment of rtl/reg_file.sv and one register (u_regs.host_error): copy made, patched synthesis, 48 cells copied and 4 removed (39 s); make netlist-equivalence of the ECO synthesis against the copy's RTL: EQUIVALENT (10 s); patch and register list not committed"
 gatesim-dce2604,2026-12-26,dce2604 on the layout of 6e2432f (build/flow),sign-off gatesim,,,,,,,,signoff --only gatesim with the bench of dce2604 on the synthesized and final netlists: PASS 24 of 24 (98 s)
-power-trial-55d03f2,2026-12-26,working tree of 55d03f2 with the flow of 2497974 and a first fix of the channel clock tree (build/flow),GDS and sign-off power,,,,,,,,"signoff --only power: 18.561 mW (clock 4.557, registers 5.754, combinational 5.573, memories 2.676) against release 2.0's 23.664; gatesim 24 of 24; before it the same run without the clock tree fix failed the workload on the final netlist (memory clock on the gated root)"
-grt21-base,2026-12-26,55d03f2 with the flow of 98e9bdd and the channel memory clock on the gate's free clock,GDS,,,,4 first; 2 2 2 7 incremental,0,,,placed -0.239 ns (a_s1; fence chain fault)
+power-trial-53fc38f,2026-12-26,working tree of 53fc38f with the flow of 2497974 and a first fix of the channel clock tree (build/flow),GDS and sign-off power,,,,,,,,"signoff --only power: 18.561 mW (clock 4.557, registers 5.754, combinational 5.573, memories 2.676) against release 2.0's 23.664; gatesim 24 of 24; before it the same run without the clock tree fix failed the workload on the final netlist (memory clock on the gated root)"
+grt21-base,2026-12-26,53fc38f with the flow of 98e9bdd and the channel memory clock on the gate's free clock,GDS,,,,4 first; 2 2 2 7 incremental,0,,,placed -0.239 ns (a_s1; fence chain fault)
 grt21-gate-in-channel,2026-12-26,"as grt21-base, gate and enable register moved into the channel at the tree",GDS,,,,7 first; 4 3 3 4,,,,
 grt21-padding-3,2026-12-26,gate and enable register in the fence from the floorplan; Hermitian operand padding 3 sites,GDS,,,,12 first; 6 5 5 5,,,,worse than two sites
 grt21-iterations,2026-12-26,padding 2; GLOBAL_ROUTE_ARGS with 100 congestion rounds,GDS,,,,3 first; 8 1 1,,,,the router stopped after 6 extra rounds as with 30; setting dropped
