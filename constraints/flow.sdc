@@ -1,7 +1,8 @@
-# The layout is built against one set of constraints. scan_en and test_mode
-# are left free so that shift and capture paths get setup and hold repair at
-# the functional period, which covers the 40 ns shift clock.
-set core_period 7.272
+# The layout is built against one set of constraints, at the 150 MHz grade's
+# period, which covers the 137.5 MHz grade. scan_en and test_mode are left
+# free so that shift and capture paths get setup and hold repair at the
+# functional period, which covers the 40 ns shift clock.
+set core_period 6.666
 set axi_clock_divided 1
 set scan_en_value ""
 set test_mode_value ""

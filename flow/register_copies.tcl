@@ -20,7 +20,7 @@ set near_limit [expr {150.0 * $dbu}]
 # placement the worst paths of the arithmetic stages read 0.0 to 0.6 ns,
 # and the routed ones keep about 0.5 ns, so a register whose paths have less
 # than 15% of the period is one that a faster grade or an ECO would meet.
-set critical_slack [expr {0.15 * 7.272}]
+set critical_slack [expr {0.15 * [get_property [get_clocks clk] period]}]
 
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
