@@ -76,24 +76,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # REPAIR
-# Hold into the memories' inputs is repaired with margin.
+# Setup and hold are repaired after the tree and at global route, where the
+# router's slack also weights the nets. Hold into the memories' inputs is
+# repaired with margin.
 export HOLD_SLACK_MARGIN = 0.1
-# The stage's repairs at global route read setup on the router's estimates,
-# about 0.6 ns worse than after extraction: on revision 2.1 they resized
-# 3,848 cells and rebuilt 459 cones for paths that met, and each round
-# opened one or two tracks of overflow again. Setup is repaired after the
-# tree, and hold after the tree and again after routing on the extracted
-# layout (POST_DETAIL_ROUTE_TCL).
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING
 # The layer reserves of the floorplan are set again for the router, and the
 # stage's legalizations keep repair buffers in their fences.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-# Nets are routed by congestion alone, not by slack: the stage's repairs ran
-# on slack, and the last tracks of overflow stood where timing-weighted nets
-# had taken the short way through the gap and the operand columns.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
 # Hold is repaired once more on the extracted layout, to the same margin.
 # The stock flow drops HOLD_SLACK_MARGIN before detailed routing.
