@@ -10,19 +10,21 @@ include scripts/power.mk
 SIGNOFF_CONFIG = signoff/sar_checker.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all test bench early model-check cases-check fault-bench signoff clean
+.PHONY: all test bench early model-check cases-check grade-design grade-design-check fault-bench signoff clean
 
 # HAND-OFF VIEWS
 all: views
 
 # CHECKS RUN ON EVERY LANDING
-test: model-check cases-check bench fault-bench flow-ci early
+test: model-check cases-check grade-design-check bench fault-bench flow-ci early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# The lock and each grade's constraints, on the placed layout.
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) --early $(PLACED_DEF) \
+	  --out build/signoff_early$(call grade_suffix,$(grade)) &&) true
 
 # One channel's point counter is forced stuck or upset, and each fault must
 # end in a sequence trip.
@@ -36,7 +38,8 @@ fault-bench:
 # FULL SIGN-OFF
 # The level is rebuilt to GDS and its abstract written (a fault of the
 # sign-off damages it), then judged by the sign-off command and by
-# the project's own checks of what the command does not measure, and an
+# the project's own checks of what the command does not measure, at each
+# speed grade (signoff/sar_checker_150.toml and signoff/sar_checker.toml), and an
 # empty change is run through the ECO stage. A failure of any fails the
 # target, after all have run. A check of the project's own that
 # signoff/pending lists by its target name is run and reported as open.
@@ -46,7 +49,7 @@ OPEN_CHECKS =
 
 signoff: finish $(VIEWS)/sar_checker.lef
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) $(SIGNOFF_ARGS) || status=1;) \
 	$(MAKE) -k fanout stage-fill || status=1; \
 	$(MAKE) -k -j4 own-checks SIGNOFF_OUT=build/signoff/sar_checker || status=1; \
 	$(MAKE) -j4 worst-paths SIGNOFF_OUT=build/signoff/sar_checker || status=1; \
@@ -72,6 +75,15 @@ views-check: views
 	exit $$status
 
 memory-inputs: memory-inputs-table
+
+# The 150 MHz grade's design file is design.json with the grade's clock.
+GRADE_DESIGN = design_150.json
+
+grade-design:
+	python3 scripts/grade_design.py $(GRADE_DESIGN) --period $(call grade_period,150)
+
+grade-design-check:
+	python3 scripts/grade_design.py $(GRADE_DESIGN) --period $(call grade_period,150) --check
 
 # The reference model checks its own ranges, and the committed cases must be
 # exactly what the generator writes today.

@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-from check_stage_fill import LEAST_FILL, PERIOD_NS
+from check_stage_fill import LEAST_FILL
 from timing_tables import read_table, session
 
 CHECK = "routed stage fill"
@@ -21,6 +21,7 @@ RECORD_COLUMNS = ["stage", "endpoints", "start", "end", "path_ns", "fill_percent
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="routed timing tables of the functional mode at the slow corner")
+    parser.add_argument("--period", type=float, required=True, help="the grade's clk period in ns")
     parser.add_argument("--record", help="CSV of the stage table, written whatever the verdict")
     args = parser.parse_args()
 
@@ -54,7 +55,7 @@ def main():
                              verdict="missing"))
             continue
         group = groups[stage]
-        fill = group["delay"] / PERIOD_NS
+        fill = group["delay"] / args.period
         verdict = "ok"
         if fill < LEAST_FILL:
             verdict = "under %.0f%%" % (100 * LEAST_FILL)
@@ -83,8 +84,8 @@ def main():
 
     for fault in faults:
         print("FAIL " + fault)
-    print("routed stage fill (%.0f%% of %.3f ns is %.2f ns): %s" % (100 * LEAST_FILL, PERIOD_NS,
-          LEAST_FILL * PERIOD_NS, "FAIL" if faults else "PASS"))
+    print("routed stage fill (%.0f%% of %.3f ns is %.2f ns): %s" % (100 * LEAST_FILL, args.period,
+          LEAST_FILL * args.period, "FAIL" if faults else "PASS"))
     return 1 if faults else 0
 
 

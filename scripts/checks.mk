@@ -15,15 +15,17 @@ own-checks: clock-tree-check clock-slew-check routed-stage-fill outline-check xp
 
 # ROUTED TIMING
 # One session for each mode and corner, as the sign-off command times them.
-# Its extracted parasitics are used where they are newer than the layout,
-# otherwise the router's own.
+# The 150 MHz grade's modes carry its suffix (func_150). Its extracted
+# parasitics are used where they are newer than the layout, otherwise the
+# router's own.
 CHECK_MODES = func shift capture
+GRADE_MODES = func_150 capture_150
 CHECK_CORNERS = slow typ fast
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
-session_mode = $(word 1,$(subst _, ,$(1)))
-session_corner = $(word 2,$(subst _, ,$(1)))
+session_corner = $(lastword $(subst _, ,$(1)))
+session_mode = $(patsubst %_$(call session_corner,$(1)),%,$(1))
 signoff_spef = $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
 corner_spef = $(or $(shell test $(call signoff_spef,$(1)) -nt $(FINAL_RESULTS)/6_final.def \
   && echo $(call signoff_spef,$(1))),$(FINAL_RESULTS)/6_final.spef)
@@ -42,7 +44,7 @@ $(OWN_CHECKS)/timing/%/done: $(FINAL_RESULTS)/6_final.def $$(call corner_spef,$$
 	TIMING_LEFS="$(FLOW_LEFS)" TIMING_DEF=$(FINAL_RESULTS)/6_final.def \
 	  TIMING_LIBERTY="$(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_$(call session_corner,$*)))" \
 	  TIMING_SPEF=$(call corner_spef,$(call session_corner,$*)) TIMING_SDC=constraints/$(call session_mode,$*).sdc \
-	  TIMING_OUT=$(@D) TIMING_ENDPOINTS=$(if $(filter func_slow,$*),max,$(if $(filter func_fast,$*),min,0)) \
+	  TIMING_OUT=$(@D) TIMING_ENDPOINTS=$(if $(filter func_slow func_150_slow,$*),max,$(if $(filter func_fast,$*),min,0)) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/routed_timing.tcl > $(@D)/timing.log 2>&1 \
 	  || (grep -m1 "^routed timing:" $(@D)/timing.log || tail -5 $(@D)/timing.log; false)
 	touch $@
@@ -53,8 +55,13 @@ clock-tree-check: $(call timing_tables,$(CHECK_MODES),slow)
 clock-slew-check: $(call timing_tables,$(CHECK_MODES),$(CHECK_CORNERS))
 	python3 scripts/check_clock_slew.py $(OWN_CHECKS)/timing --modes $(CHECK_MODES) --corners $(CHECK_CORNERS)
 
-routed-stage-fill: $(call timing_tables,func,slow)
-	python3 scripts/check_routed_stage_fill.py $(OWN_CHECKS)/timing/func_slow --record $(OWN_CHECKS)/routed_stage_fill.csv
+# At each grade's period, from the functional mode of that grade.
+routed-stage-fill: $(call timing_tables,func func_150,slow)
+	status=0; \
+	$(foreach grade,$(GRADES),python3 scripts/check_routed_stage_fill.py \
+	  $(OWN_CHECKS)/timing/func$(call grade_suffix,$(grade))_slow --period $(call grade_period,$(grade)) \
+	  --record $(OWN_CHECKS)/routed_stage_fill$(call grade_suffix,$(grade)).csv || status=1;) \
+	exit $$status
 
 # HAND-OFF VIEWS
 # The views as an integrator reads them: the abstract against the routed
@@ -81,8 +88,8 @@ abstract-check: $(VIEWS)/sar_checker.lef
 # WORST PATHS
 # The five worst setup paths of each mode at the slow corner and hold paths
 # at the fast corner, for the sign-off record.
-worst-paths: $(call timing_tables,$(CHECK_MODES),slow fast)
-	python3 scripts/worst_paths.py $(OWN_CHECKS)/timing --modes $(CHECK_MODES) | tee $(OWN_CHECKS)/worst_paths.txt
+worst-paths: $(call timing_tables,$(CHECK_MODES) $(GRADE_MODES),slow fast)
+	python3 scripts/worst_paths.py $(OWN_CHECKS)/timing --modes $(CHECK_MODES) $(GRADE_MODES) | tee $(OWN_CHECKS)/worst_paths.txt
 
 # OUTLINE
 outline-check:

@@ -111,7 +111,7 @@ needs = ["$flow_work/results/ihp-sg13g2/sar_checker/base/3_place.def"]
 name = "placed_stage_slack"
 build = "python3 tests/faults/slacken_stage.py $flow_work/reports/ihp-sg13g2/sar_checker/base/3_place_stages.rpt a_s1 3.5"
 command = "make stage-fill FLOW_WORK=$flow_work"
-says = "stage fill: FAIL a_s1"
+says = "stage fill at 6.666 ns: FAIL a_s1"
 needs = ["$flow_work/reports/ihp-sg13g2/sar_checker/base/3_place_stages.rpt"]
 
 [[fault]]
