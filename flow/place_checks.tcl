@@ -128,14 +128,14 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # TIMING BY STAGE
-# Stage registers carry their channel and stage (a_s3_sum, b_s5_proj,
-# c_s1_diff); every other endpoint counts under its unit. Scan and reset
+# Stage registers carry their channel or unit and stage (a_s3_sum,
+# b_s5_proj, c_s1_diff, h_s1_first); every other endpoint counts under its unit. Scan and reset
 # pins count apart, so that a stage's worst path is a functional one.
 proc stage_of {pin} {
   set name [get_full_name [$pin instance]]
   if {[get_name $pin] in {SCE SCD}} { return scan }
   if {[get_name $pin] in {RESET_B SET_B}} { return resets }
-  if {[regexp {(?:^|[./])([abc]_s[0-9]+)_} $name -> stage]} { return $stage }
+  if {[regexp {(?:^|[./])([abch]_s[0-9]+)_} $name -> stage]} { return $stage }
   if {[regexp {^([^./]+)[./]} $name -> unit]} { return $unit }
   if {[$pin is_top_level_port]} { return ports }
   return top

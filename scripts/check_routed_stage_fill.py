@@ -9,10 +9,11 @@ from check_stage_fill import LEAST_FILL
 from timing_tables import read_table, session
 
 CHECK = "routed stage fill"
-# Stage registers carry their channel and stage in their names (a_s3_sum,
-# b_s5_proj, c_s1_diff). The comparator's stages are listed for the record.
-STAGE = re.compile(r"(?:^|[./])([abc]_s[0-9]+)_")
-JUDGED = ("a_s1", "a_s2", "b_s1", "b_s2", "b_s3", "b_s4", "b_s5")
+# Stage registers carry their channel or unit and stage in their names
+# (a_s3_sum, b_s5_proj, c_s1_diff, h_s1_first). The comparator's stages are
+# listed for the record.
+STAGE = re.compile(r"(?:^|[./])([abch]_s[0-9]+)_")
+JUDGED = ("a_s1", "a_s2", "b_s1", "b_s2", "b_s3", "b_s4", "b_s5", "h_s1", "h_s2")
 NOTED = ("c_s1", "c_s2")
 TEST_PINS = {"SCD", "SCE", "RESET_B", "SET_B"}
 RECORD_COLUMNS = ["stage", "endpoints", "start", "end", "path_ns", "fill_percent", "slack_ns", "verdict"]

@@ -6,7 +6,7 @@ import sys
 UNCERTAINTY_NS = 0.22
 LEAST_FILL = 0.55
 PLACED_MARGIN = 0.05
-STAGE = re.compile(r"[abc]_s\d+$")
+STAGE = re.compile(r"[abch]_s\d+$")
 LINE = re.compile(r"(\S+)\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+) -> (\S+)$")
 
 

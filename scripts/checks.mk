@@ -160,9 +160,9 @@ topmetal2-check:
 
 # MEMORY INPUTS
 # The worst hold path into each memory at the fast corner and setup at the
-# slow corner, in functional mode, for the record.
+# slow corner at the 150 MHz grade, in functional mode, for the record.
 .PHONY: memory-inputs-table
-memory-inputs-table: $(call timing_tables,func,slow fast)
+memory-inputs-table: $(call timing_tables,func,fast) $(call timing_tables,func_150,slow)
 	awk -F'\t' 'FNR == 1 { next } NR == FNR { hold[$$1] = $$2 "\t" $$3; next } \
 	  { split(hold[$$1], fast, "\t"); printf "%-20s %9s  %-36s %9s  %s\n", $$1, fast[1], fast[2], $$4, $$5 }' \
-	  $(OWN_CHECKS)/timing/func_fast/memory_inputs.tsv $(OWN_CHECKS)/timing/func_slow/memory_inputs.tsv
+	  $(OWN_CHECKS)/timing/func_fast/memory_inputs.tsv $(OWN_CHECKS)/timing/func_150_slow/memory_inputs.tsv
