@@ -64,14 +64,16 @@ signoff: finish $(VIEWS)/sar_checker.lef
 	exit $$status
 
 # RELEASE VIEWS AND TABLES
-# The hand-off views, read back against the layout and compared with the
-# release's own checksums (eco/release_2.1.sha256; GDS without its write
-# dates), and the worst hold and setup at each memory's inputs.
+# The hand-off views of both grades, read back against the layout and
+# compared with the release's own checksums (RELEASE_DIGEST, GDS without its
+# write dates), which must list the layout and every view, and the worst
+# hold and setup at each memory's inputs. A release names its list with
+# RELEASE_DIGEST=eco/release_2.2.sha256.
 .PHONY: views-check memory-inputs
 views-check: views
 	status=0; \
 	$(MAKE) view-files-check || status=1; \
-	python3 scripts/layout_digest.py --check eco/release_2.1.sha256 --dir $(FLOW_WORK) || status=1; \
+	python3 scripts/layout_digest.py --check $(RELEASE_DIGEST) --dir $(FLOW_WORK) --cover $(RELEASE_FILES) || status=1; \
 	exit $$status
 
 memory-inputs: memory-inputs-table

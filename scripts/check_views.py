@@ -65,6 +65,31 @@ def read_figures(check, path, columns):
     return figures
 
 
+# The settings that a constraints file makes before it reads the shared
+# constraints, such as "set core_period 6.666".
+SETTINGS = {"core_period": "period", "axi_clock_divided": "axi_clk", "scan_en_value": "scan_en",
+            "test_mode_value": "test_mode"}
+
+
+def mode_settings(check, path):
+    if not os.path.isfile(os.path.join(ROOT, path)):
+        fail(check, ["no %s" % path])
+    values = {}
+    with open(os.path.join(ROOT, path)) as handle:
+        for line in handle:
+            if line.startswith("source "):
+                break
+            setting = re.match(r"set (\w+) (\S+)\s*$", line)
+            if setting and setting.group(1) in SETTINGS:
+                values[SETTINGS[setting.group(1)]] = setting.group(2)
+    missing = sorted(name for name, key in SETTINGS.items() if key not in values)
+    if missing:
+        fail(check, ["%s sets no %s" % (path, ", ".join(missing))])
+    values["period"] = float(values["period"])
+    values["axi_clk"] = values["axi_clk"] == "1"
+    return values
+
+
 # TIMING VIEW
 def liberty_clock_tree(check, liberty):
     """First entry (clock slew 0) of the clock pin's clock tree paths."""
@@ -125,24 +150,38 @@ def check_timing(args):
             handle.write("  %s %s%s;\n" % (direction, "[%s:%s] " % (high, low) if high else "", name))
         handle.write("  sar_checker u_block (%s);\nendmodule\n" % ", ".join(".%s(%s)" % (name, name) for name in names))
 
-    block_figures = os.path.join(args.work, "block_%s.csv" % args.corner)
-    model_figures = os.path.join(args.work, "view_%s.csv" % args.corner)
-    latency_report = os.path.join(args.work, "latency_%s.txt" % args.corner)
+    # One Liberty view serves every grade, so the block and the view are
+    # timed at each grade's clock period.
+    misses = []
+    for grade in args.grades:
+        period = mode_settings(check, grade)["period"]
+        misses += compare_timing(check, args, liberty, netlist, wrapper, grade, period)
+    if misses:
+        fail(check, misses)
+    print("%s: PASS (%d grades)" % (check, len(args.grades)))
+
+
+def compare_timing(check, args, liberty, netlist, wrapper, grade, period):
+    tag = "%s_%.3fns" % (args.corner, period)
+    block_figures = os.path.join(args.work, "block_%s.csv" % tag)
+    model_figures = os.path.join(args.work, "view_%s.csv" % tag)
+    latency_report = os.path.join(args.work, "latency_%s.txt" % tag)
     run_timer(check, "check_views_block.tcl", {
         "VIEW_LIBERTY": " ".join(args.liberty), "VIEW_NETLIST": netlist,
-        "VIEW_SPEF": os.path.join(args.views, "sar_checker.spef"),
+        "VIEW_SPEF": os.path.join(args.views, "sar_checker.spef"), "VIEW_PERIOD": repr(period),
         "VIEW_CONSTRAINTS": args.constraints, "FIGURES": block_figures, "LATENCY": latency_report},
-        os.path.join(args.work, "block_%s.log" % args.corner))
+        os.path.join(args.work, "block_%s.log" % tag))
     run_timer(check, "check_views_model.tcl", {
-        "VIEW_MODEL": liberty, "VIEW_WRAPPER": wrapper, "FIGURES": model_figures},
-        os.path.join(args.work, "view_%s.log" % args.corner))
+        "VIEW_MODEL": liberty, "VIEW_WRAPPER": wrapper, "VIEW_PERIOD": repr(period), "FIGURES": model_figures},
+        os.path.join(args.work, "view_%s.log" % tag))
     own = read_figures(check, block_figures, ["port", "figure", "transition", "value_ns", "data_ns", "clock_ns", "endpoint"])
     view = read_figures(check, model_figures, ["port", "figure", "transition", "value_ns"])
 
-    misses = ["%s %s %s: in the block's timing but not in the view" % key for key in sorted(set(own) - set(view))]
-    misses += ["%s %s %s: in the view but not in the block's timing" % key for key in sorted(set(view) - set(own))]
+    label = "clk %.3f ns: " % period
+    misses = [label + "%s %s %s: in the block's timing but not in the view" % key for key in sorted(set(own) - set(view))]
+    misses += [label + "%s %s %s: in the view but not in the block's timing" % key for key in sorted(set(view) - set(own))]
     if not own:
-        misses.append("no port figures from the block")
+        misses.append(label + "no port figures from the block")
 
     # A setup or hold figure is a data delay less a clock insertion, so its
     # difference counts against the longer of the two. Hold may be
@@ -159,12 +198,12 @@ def check_timing(args):
         figure = key[1]
         if figure == "hold":
             if share < -TOLERANCE:
-                misses.append("%s hold %s: view %.4f ns, block %.4f ns, %.2f%% optimistic"
+                misses.append(label + "%s hold %s: view %.4f ns, block %.4f ns, %.2f%% optimistic"
                               % (key[0], key[2], view_value, own_value, -100 * share))
             elif share > TOLERANCE:
                 pessimistic_hold.append(key)
         elif abs(share) > TOLERANCE:
-            misses.append("%s %s %s: view %.4f ns, block %.4f ns, %+.2f%%"
+            misses.append(label + "%s %s %s: view %.4f ns, block %.4f ns, %+.2f%%"
                           % (key[0], figure, key[2], view_value, own_value, 100 * share))
         if figure not in worst or abs(share) > abs(worst[figure][1]):
             worst[figure] = (key, share)
@@ -175,9 +214,11 @@ def check_timing(args):
     for key in sorted(tree):
         share = (tree[key] - latency[key]) / latency[key]
         if abs(share) > TOLERANCE:
-            misses.append("%s clock tree path %s: view %.4f ns, block %.4f ns" % (key[0], key[1], tree[key], latency[key]))
+            misses.append(label + "%s clock tree path %s: view %.4f ns, block %.4f ns"
+                          % (key[0], key[1], tree[key], latency[key]))
 
-    print("Corner %s: view %s against the routed block (netlist, SPEF, %s)." % (args.corner, liberty, args.constraints))
+    print("Corner %s, clk %.3f ns (%s): view %s against the routed block (netlist, SPEF, %s)."
+          % (args.corner, period, grade, liberty, args.constraints))
     print("%-18s %-22s %9s %9s %9s %7s" % ("port", "arc", "view_ns", "block_ns", "diff_ns", "diff_%"))
     for port in args.show:
         for figure in ("setup", "hold", "clock_to_output_max", "clock_to_output_min"):
@@ -199,19 +240,19 @@ def check_timing(args):
     if pessimistic_hold:
         print("hold pessimistic in the view by more than 1%%: %s" % ", ".join("%s %s" % (key[0], key[2])
                                                                              for key in pessimistic_hold))
-    if misses:
-        fail(check, misses)
-    print("%s: PASS (%d arcs)" % (check, len(compared)))
+    print("clk %.3f ns: %s (%d arcs)" % (period, "FAIL" if misses else "PASS", len(compared)))
+    return misses
 
 
 # MODE CONSTRAINTS
 # Budgets by interface, from the specification's targets.
-def expected_budgets(mode, ports, period):
+def expected_budgets(settings, ports):
+    period = settings["period"]
     budgets = {}
     for port, direction in ports.items():
         if port == "clk" or port in RESET_PORTS:
             continue
-        if mode == "shift":
+        if settings["scan_en"] == "1":
             budgets[port] = ("clk", 0.4 * period)
         elif port.startswith("s_axi_"):
             budgets[port] = ("axi_clk", 5.8)
@@ -228,13 +269,6 @@ def expected_budgets(mode, ports, period):
     return budgets
 
 
-MODES = {
-    "func": {"period": 7.272, "axi_clk": True, "scan_en": "0", "test_mode": "0"},
-    "capture": {"period": 7.272, "axi_clk": True, "scan_en": "0", "test_mode": "1"},
-    "shift": {"period": 40.0, "axi_clk": False, "scan_en": "1", "test_mode": "1"},
-}
-
-
 def written_constraints(path):
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
@@ -242,9 +276,8 @@ def written_constraints(path):
             if line.strip() and not line.startswith("#")]
 
 
-def check_mode_text(mode, path, ports):
+def check_mode_text(mode, path, ports, settings):
     """Every clock, budget and exception of the mode, and nothing else."""
-    settings = MODES[mode]
     period = settings["period"]
     misses = []
     seen = set()
@@ -299,7 +332,7 @@ def check_mode_text(mode, path, ports):
         misses.append("%s: driving cell on %d of %d inputs" % (mode, len(driven & inputs), len(inputs)))
     if loaded != outputs:
         misses.append("%s: load on %d of %d outputs" % (mode, len(loaded & outputs), len(outputs)))
-    for port, budget in sorted(expected_budgets(mode, ports, period).items()):
+    for port, budget in sorted(expected_budgets(settings, ports).items()):
         direction = ports[port]
         if budget is None:
             misses.append("%s: %s has no budget in the specification" % (mode, port))
@@ -338,16 +371,18 @@ def check_sdc(args):
     misses = []
     arrivals = {}
     print("Corner %s: each mode's written constraints against constraints/MODE.sdc on the routed block." % args.corner)
-    print("%-8s %9s %9s %12s %12s" % ("mode", "endpoints", "differ", "largest_ns", "read_warnings"))
+    print("%-12s %9s %9s %9s %12s %12s" % ("mode", "period_ns", "endpoints", "differ", "largest_ns", "read_warnings"))
     for mode in args.modes:
         written = os.path.join(args.views, "sar_checker_%s.sdc" % mode)
         if not os.path.isfile(written):
             fail(check, ["no %s" % written])
-        misses += check_mode_text(mode, written, ports)
+        origin = "constraints/%s.sdc" % mode
+        settings = mode_settings(check, origin)
+        misses += check_mode_text(mode, written, ports, settings)
 
         slacks = {}
         warnings = 0
-        for source, constraints in (("source", "constraints/%s.sdc" % mode), ("written", written)):
+        for source, constraints in (("source", origin), ("written", written)):
             log = os.path.join(args.work, "slacks_%s_%s_%s.log" % (mode, source, args.corner))
             report = os.path.join(args.work, "slacks_%s_%s_%s.txt" % (mode, source, args.corner))
             run_timer(check, "check_views_slacks.tcl", {
@@ -375,10 +410,10 @@ def check_sdc(args):
                       for key in keys}
         differ = [key for key in keys if difference[key] > SLACK_TOLERANCE_NS]
         largest = max(difference.values() or [0.0])
-        print("%-8s %9d %9d %12.4f %12d" % (mode, len(keys), len(differ), largest, warnings))
+        print("%-12s %9.3f %9d %9d %12.4f %12d" % (mode, settings["period"], len(keys), len(differ), largest, warnings))
         misses += ["%s: %s %s %s slack differs" % ((mode,) + key) for key in sorted(differ)]
     for mode in args.modes:
-        print("%-8s mean clock arrival at the registers, from which the budgets count: %s" % (mode, arrivals[mode]))
+        print("%-12s mean clock arrival at the registers, from which the budgets count: %s" % (mode, arrivals[mode]))
     if misses:
         fail(check, misses)
     print("%s: PASS" % check)
@@ -594,6 +629,7 @@ def main():
     timing.add_argument("--corner", required=True)
     timing.add_argument("--liberty", nargs="+", required=True, help="cell and macro Liberty of the corner")
     timing.add_argument("--constraints", default="constraints/sar_checker.sdc")
+    timing.add_argument("--grades", nargs="+", required=True, help="each grade's functional constraints")
     timing.add_argument("--work", required=True)
     timing.add_argument("--show", nargs="*", default=[])
     timing.set_defaults(run=check_timing)

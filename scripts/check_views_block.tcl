@@ -4,7 +4,7 @@
 foreach library $::env(VIEW_LIBERTY) { read_liberty $library }
 read_verilog $::env(VIEW_NETLIST)
 link_design sar_checker
-set core_period 7.272
+set core_period $::env(VIEW_PERIOD)
 set axi_clock_divided 1
 set scan_en_value 0
 set test_mode_value 0

@@ -4,7 +4,8 @@
 read_liberty $::env(VIEW_MODEL)
 read_verilog $::env(VIEW_WRAPPER)
 link_design view_top
-create_clock -name clk -period 7.272 [get_ports clk]
+set period $::env(VIEW_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -21,7 +22,7 @@ foreach port $inputs {
     foreach delay_type {max min} {
       set path_end [lindex [find_timing_paths -${transition}_from $port -path_delay $delay_type] 0]
       if {$path_end eq "" || [$path_end is_unconstrained] || ![$path_end is_check]} continue
-      set value [expr {$delay_type eq "max" ? 7.272e-9 - [$path_end slack] : -[$path_end slack]}]
+      set value [expr {$delay_type eq "max" ? $period * 1e-9 - [$path_end slack] : -[$path_end slack]}]
       puts $figures [format "%s,%s,%s,%.5f" [get_name $port] [expr {$delay_type eq "max" ? "setup" : "hold"}] \
         $transition [expr {$value * 1e9}]]
     }

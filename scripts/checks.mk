@@ -66,15 +66,17 @@ routed-stage-fill: $(call timing_tables,func func_150,slow)
 # HAND-OFF VIEWS
 # The views as an integrator reads them: the abstract against the routed
 # layout and the pin order, each Liberty view against the block's own port
-# timing at its corner, and each mode's written constraints against their
-# sources. The written constraints keep the port reference registers chosen
-# at the slow corner, so they are compared there.
+# timing at its corner and at each grade's clock period, and each mode's
+# written constraints against their sources. The written constraints keep
+# the port reference registers chosen at the slow corner, so they are
+# compared there.
 view-files-check: view-files
 	python3 scripts/check_views.py lef --views $(VIEWS) --def $(FINAL_RESULTS)/6_final.def \
 	  --cell-lef $(filter-out %_tech.lef,$(FLOW_LEFS))
 	$(foreach corner,slow typ fast,python3 scripts/check_views.py timing --views $(VIEWS) --corner $(corner) \
-	  --liberty $(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_$(corner))) --work $(OWN_CHECKS)/views/timing_$(corner) && ) true
-	python3 scripts/check_views.py sdc --views $(VIEWS) --corner slow \
+	  --liberty $(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_$(corner))) --grades $(VIEW_GRADES) \
+	  --work $(OWN_CHECKS)/views/timing_$(corner) && ) true
+	python3 scripts/check_views.py sdc --views $(VIEWS) --corner slow --modes $(VIEW_MODES) \
 	  --liberty $(addprefix $(PLATFORM_LIB)/,$(CORNER_LIBS_slow)) --work $(OWN_CHECKS)/views/sdc
 
 # The abstract against release 2.0's: the die, every pin's shapes with the

@@ -7,8 +7,10 @@ header (BGNLIB, BGNSTR), so two writes of the same layout differ there and
 nowhere else. Those date fields are hashed as zeros; every other byte of
 the stream counts. Other files are hashed as they are.
 
-    layout_digest.py FILE...                 print the digests
-    layout_digest.py --check LIST [--dir D]  compare the files of LIST, in D
+    layout_digest.py [--dir D] FILE...       print the digests of the files, named from D
+    layout_digest.py --check LIST [--dir D] [--cover FILE...]
+                                             compare the files of LIST, in D; each
+                                             file of --cover must be in LIST
 """
 
 import argparse
@@ -49,11 +51,14 @@ def main():
     parser.add_argument("files", nargs="*")
     parser.add_argument("--check", help="a list written by this script")
     parser.add_argument("--dir", default=".", help="folder that the list's names are in")
+    parser.add_argument("--cover", nargs="+", default=[], help="names that the list must hold")
     args = parser.parse_args()
     if not args.check:
-        for path in args.files:
-            print(f"{digest(path)}  {path}")
+        for name in args.files:
+            print(f"{digest(os.path.join(args.dir, name))}  {name}")
         return
+    if not os.path.isfile(args.check):
+        sys.exit(f"layout digest: no {args.check}")
     failed = 0
     entries = [line.split() for line in open(args.check) if line.strip() and not line.startswith("#")]
     if not entries:
@@ -72,7 +77,15 @@ def main():
         else:
             print(f"{name}: OK")
     print(f"layout digest: {len(entries) - failed} of {len(entries)} files equal {args.check}")
-    sys.exit(1 if failed else 0)
+
+    # A file left out of the list would go unchecked.
+    listed = {name for _, name in entries}
+    unlisted = [name for name in args.cover if name not in listed]
+    for name in unlisted:
+        print(f"{name}: NOT LISTED")
+    if args.cover:
+        print(f"layout digest: {len(args.cover) - len(unlisted)} of {len(args.cover)} files listed in {args.check}")
+    sys.exit(1 if failed or unlisted else 0)
 
 
 if __name__ == "__main__":
