@@ -67,8 +67,7 @@ signoff: finish $(VIEWS)/sar_checker.lef
 # The hand-off views of both grades, read back against the layout and
 # compared with the release's own checksums (RELEASE_DIGEST, GDS without its
 # write dates), which must list the layout and every view, and the worst
-# hold and setup at each memory's inputs. A release names its list with
-# RELEASE_DIGEST=eco/release_2.2.sha256.
+# hold and setup at each memory's inputs.
 .PHONY: views-check memory-inputs
 views-check: views
 	status=0; \

@@ -23,7 +23,10 @@ commit. The status of rows R32 to R35 is that of the release 1.1 layout.
 Rows R39 and R40 came with revision 2.0, the full-layer spin that took C1
 into the RTL, and their status is that of its layout. Rows R41 to R45 came
 from a reading of release 2.0's landed files, without a run, and their
-status is that of revision 2.1, which carries change C2.
+status is that of revision 2.1, which carries change C2. Rows R46 to R53
+came with the 150 MHz speed grade, from the timing reading of revision 2.1
+at 6.666 ns (runs/speed_150.rst) and a reading of release 2.1's landed
+files, and their status is that of revision 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -543,6 +546,87 @@ status is that of revision 2.1, which carries change C2.
      - explained; in revision 2.1 the worst path of every timed mode is
        the Hermitian unit's first stage (+0.503 ns), and the reset path is
        not among the five worst of capture mode (run release-2.1)
+
+   * - R46
+     - Release 2.1 timed at the 150 MHz grade's 6.666 ns fails 13
+       endpoints (WNS -0.103 ns, TNS -0.500 ns), seven in the Hermitian
+       unit's first stage and six in channel B's, on paths 30 to 33 cells
+       deep with single-strength cells that repair at 7.272 ns had no cause
+       to touch.
+     - major for the grade
+     - The layout is built at 6.666 ns (``constraints/flow.sdc``), and its
+       repair sizes the cones: no RTL change, no useful skew
+       (runs/speed_150.rst).
+     - sign-off ``slack`` of ``signoff/sar_checker_150.toml`` and
+       ``signoff/sar_checker.toml``, own routed-stage-fill
+     - closed at 150 MHz in revision 2.2 (run release-2.2)
+   * - R47
+     - The stage fill check grouped the stages by ``a_s``, ``b_s`` and
+       ``c_s`` and left the Hermitian unit's ``h_s1`` and ``h_s2`` out, so
+       ``h_s1`` at 97.3% and -0.103 ns (release 2.1 at 6.666 ns) would not
+       have been judged.
+     - minor
+     - The placed and routed stage checks judge ``h_s1`` and ``h_s2``.
+     - own stage-fill, routed-stage-fill
+     - fixed in revision 2.2 (commit decefbd)
+   * - R48
+     - At the stated TopMetal2 feed and the default activity, the drop of
+       release 2.1 was 3.69% / 2.86%, over 3% on ``VDD``, because rail
+       stacks were left bare under the stack corners and over the Hermitian
+       operands to win routing tracks.
+     - major
+     - ``make ir-feed`` now fails a default-activity run over 3% on either
+       rail, at each grade (``GRADE=150``). Revision 2.2 reads 2.61% /
+       2.69% at 150 MHz with revision 2.1's zones. Three trials that
+       restored stacks where the drop peaks each left one or two tracks
+       of overflow and were dropped (runs/global_route_overflow.rst,
+       Revision 2.2).
+     - ``make ir-feed`` at both grades
+     - met in revision 2.2 with about 0.3% to spare; the bare zones stay
+       (runs ir-feed-2.2-pre, ir-feed-2.2)
+   * - R49
+     - Global routing of revision 2.1 was slack-blind and made no repair at
+       global route, because that repair reopened a track or two.
+     - minor
+     - Revision 2.2 routes by slack and repairs at global route again, with
+       0 overflow on every route; the repair costs 8,900 um2 and 0.27 mW
+       for no sign-off slack (run grt22-td, runs/speed_150.rst).
+     - the flow's ``5_1_grt.log``, ``make route-margin``
+     - in revision 2.2 (run release-2.2)
+   * - R50
+     - The global route of revision 2.1 had about one track to spare, and a
+       faster grade sizes up cells.
+     - minor
+     - The margin is recorded again: trials one change away end one or two
+       tracks over, and the routability check reads 107%.
+     - ``make route-margin``, runs/global_route_overflow.rst
+     - recorded for revision 2.2
+   * - R51
+     - A mutant that holds one of the clock gates of C2 open costs only
+       power, so no bench can catch it.
+     - minor
+     - None; the testbench is locked and the design is not changed to
+       remove a mutant. It stays listed in the README.
+     - none
+     - open, listed
+   * - R52
+     - Release 2.0's build from 6e2432f was fetched but not repeated.
+     - minor
+     - Not required. Release 2.1's build from 117f584 on a clone of depth
+       1 is the release run itself (run release-2.1), and the README says
+       how to repeat it.
+     - run release-2.1
+     - stands as recorded
+   * - R53
+     - In the capture mode at 150 MHz the path from ``rst_n`` through the
+       test-mode reset bypass to ``s_axi_wready`` has 0.866 ns for its
+       cells (one core period of ``set_max_delay`` less the 5.8 ns output
+       budget), and release 2.1 timed at 6.666 ns met it by 0.005 ns.
+     - minor
+     - Repair at 6.666 ns sizes the output buffer up; :doc:`integration`
+       (Resets) keeps the explanation of R45.
+     - sign-off ``slack`` of ``signoff/sar_checker_150.toml`` (capture mode)
+     - the worst path of the 150 MHz grade, met (run release-2.2)
 
 Changes after release
 ---------------------

@@ -1036,3 +1036,122 @@ with 0% of the die over 100% in both; its own route of grt21-final left one
 gcell edge short of tracks, where release 2.0's left none.
 Detailed routing ended with 0 violations on grt21-final; the trials'
 detailed routes were not read.
+
+Revision 2.2
+------------
+
+Revision 2.2 is the same netlist closed at the 150 MHz grade's 6.666 ns
+(runs/speed_150.rst), in release 2.0's outline and pins with revision 2.1's
+rail zones. With the clock at 6.666 ns and nothing else changed (run
+flow150-2.1) every route of the stage was clear. Revision 2.1 had routed
+slack-blind and skipped the repair at global route to win its last track,
+so at 150 MHz both were turned on again and judged by full runs at
+6.666 ns, each followed by the sign-off's timing and power at 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - First
+     - Incremental routes
+     - Routability check
+     - Setup / hold (ns)
+   * - flow150-2.1
+     - the 2.1 flow at 6.666 ns
+     - 0
+     - 0
+     - 107%
+     - +0.163 / +0.082
+   * - grt22-td
+     - routes weighted by slack
+     - 0
+     - 0
+     - 108%, one gcell edge short
+     - +0.161 / +0.083
+   * - grt22-td-repair
+     - and the stage's repair at global route
+     - 0
+     - 0, 0, 0
+     - 107%
+     - +0.158 / +0.084
+   * - grt22-margin
+     - as the last, setup margin of -0.3 ns at global route
+     - 0
+     - 0, 2, 1
+     - not run
+     - not run
+
+The layout keeps grt22-td-repair, whose first route still had 4 tracks
+over after the fourth extra round and none after the fifth. Its repair at
+global route reads 112 failing endpoints on the router's estimate and
+resizes 3,272 cells (3,119 up), so the cell area is 8,900 um2 above
+grt22-td's, for no sign-off slack (runs/speed_150.rst).
+
+Static drop
+~~~~~~~~~~~
+
+At 150 MHz the default activity draws 238 mW against about 200 mW at
+137.5 MHz, yet the drop at the stated feed fell from revision 2.1's
+3.685% / 2.855% to 2.612% / 2.691% (run ir-feed-2.2-pre, flow
+resistances). The rail zones are revision 2.1's; the cells that gathered
+where the zones leave the longest spans between stacks are placed and sized
+differently at 6.666 ns, and the worst points moved to the rows below the
+north-west corner's keep-out (``VDD``, 736.6, 865.6 um) and the lower edge
+of channel B's operand zone (``VSS``, 813.8, 605.1 um).
+
+That leaves about 0.3% to the limit, so three trials restored rail stacks
+where the drop peaks, each judged at global route and then by the drop at
+150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from grt22-td-repair
+     - First
+     - Incremental routes
+     - Routability check
+     - Default activity ``VDD`` / ``VSS``
+   * - rails22-a1
+     - stacks bare below each corner only over the keep-out and the
+       capture rows, checker pattern below; channel B's operand zone
+       margin 20 um below its box instead of 60 um
+     - 2
+     - 2, 2, 2
+     - 109%, one edge short
+     - 3.597% / 4.411% (276.1 mW)
+   * - rails22-a2
+     - as rails22-a1, the corner stacks restored after global placement,
+       so that global placement is unchanged
+     - 2
+     - 0, 1, 1
+     - 107%, two edges short
+     - 2.304% / 1.810%
+   * - rails22-a3
+     - only the 14 corner stacks, restored as global routing starts, so
+       that placement and tree are unchanged
+     - 2
+     - 1, 2, 0
+     - 107%
+     - 1.812% / 2.163%
+
+Each restored stack cost a Metal2 or Metal3 track that the router had
+been using, and the tracks over came out at strap columns that keep their
+stacks in the Hermitian and channel B operand zones (12 against 11) and on
+horizontal edges at the east side of the gap, none of them next to the
+restored stacks. In rails22-a1 the repair at global route resized 14,528
+cells and added 2,609 buffers, which raised the default activity's power by
+16% and moved the worst ``VSS`` point to (1150, 847) um. None of the three
+cleared every route, so the layout keeps revision 2.1's zones, and the
+drop stays within 3% on each rail with about 0.3% to spare.
+
+Margin
+~~~~~~
+
+Trials one change away from grt22-td-repair ended one or two tracks over
+(grt22-margin, rails22-a1 to a3), so the margin is still about one track.
+The router's routability check reads 107% on grt22-td-repair's
+``5_1_grt.odb`` (835.2, 993.6 to 864.0, 1022.4 um, in the gap between the
+north stacks), against 109% for revision 2.1, with 0% of the die over 100%
+and no gcell edge short.

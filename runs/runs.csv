@@ -142,3 +142,14 @@ ci-117f584,2026-12-26,"clone of 117f584, empty HOME",make test (.ci/run),,,,,,,,
 release-2.1,2026-12-26,117f584 (clone of depth 1),GDS and sign-off,0.5027,0,0.0909,0 (every route of the stage),0,585238,40301,"make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 30 checks and every own check, abstract check among them (21 min 48 s); --release: SIGNOFF PASS 31 checks faults 12/12 record 18/18 goals 6/6 (9 min 43 s); views-check PASS 16 of 16 files equal eco/release_2.1.sha256 (2 min 43 s); power 17.72 mW (goal 21.3; 2.0: 23.66); clock 2.158 / 0.428 ns; spares 87 groups farthest register 136.7 um; ir 0.093%"
 ir-feed-2.1,2026-12-26,layout of release-2.1 (its clone),make ir-feed,,,,,,,,"workload 17.601 mW 0.531% / 0.375% (kit 0.094% / 0.092%), default activity 200.5 mW 3.685% / 2.855% (kit 1.575% / 1.711%); PASS; equal to ir-feed-grt21-final (3 min 34 s)"
 power-table-2.1,2026-12-26,sign-off output of release-2.1,make power-table,,,,,,,,"PASS total 17.719 mW against power_mw, groups within 0.1%"
+reading-150,2026-12-26,layout of release-2.1 and of flow150-2.1,timing at 6.666 ns,-0.1030,-0.500,0.0910,,,,,"release 2.1 timed with func_150 and capture_150 on the sign-off's parasitics: 13 setup endpoints fail (h_s1 7, TNS -0.360 ns; b_s1 6, -0.141 ns), hold met; tables by unit, stage, memory and port in runs/speed_150.rst"
+flow150-2.1,2026-12-26,files of d91cba8 with constraints/flow.sdc at 6.666 ns and copies at 15% of it,GDS and sign-off timing/power/ir at both grades,0.1627,0,0.0819,0 (every route of the stage),,590692,,"the 2.1 flow at 6.666 ns, slack-blind, no repair at global route; synthesis 30049 cells, WNS -0.962 ns estimated; placed +0.148 ns; 150 MHz: 19.448 mW; 137.5 MHz setup +0.769 ns; routability 107%"
+grt22-td,2026-12-26,flow150-2.1 with routes weighted by slack,GDS and sign-off timing/power at 150 MHz,0.1609,0,0.0827,0 (first and incremental),,591080,,"19.469 mW; routability 108%, one gcell edge short"
+grt22-td-repair,2026-12-26,grt22-td with the repair at global route (0681e6d),GDS and sign-off timing/power at 150 MHz,0.1579,0,0.0836,0 (first and three incrementals),,599967,,"19.734 mW; repair at global route resized 3272 cells (3119 up) on 112 endpoints failing the router's estimate (WNS -0.310 ns); 4 tracks after the fourth extra round, 0 after the fifth; routability 107%"
+grt22-margin,2026-12-26,grt22-td-repair with a setup margin of -0.3 ns at global route,GDS,,,,"0 first, 0 / 2 / 1 incremental",,594951,,"repair still resized 2587 cells; dropped"
+rails22-a1,2026-12-26,grt22-td-repair with the corner zones bare only over the keep-out and capture rows and channel B's operand margin 20 um below its box,GDS and ir-feed at 150 MHz,0.146,,0.033,"2 first, 2 / 2 / 2 incremental",0,617491,,"router's figures; repair at global route resized 14528 cells and added 2609 buffers; default activity 276.1 mW 3.597% / 4.411% (ir-feed check FAIL as it should); routability 109%, one edge short"
+rails22-a2,2026-12-26,rails22-a1 with the corner stacks restored after global placement,GDS and ir-feed at 150 MHz,0.146,,0.018,"2 first, 0 / 1 / 1 incremental",0,594591,,"router's figures; default activity 2.304% / 1.810%; routability 107%, two edges short"
+rails22-a3,2026-12-26,grt22-td-repair with the 14 corner stacks restored as global routing starts and a setup margin of -0.45 ns there,GDS and ir-feed at 150 MHz,0.120,,0.033,"2 first, 1 / 2 / 0 incremental",0,595538,,"router's figures; default activity 1.812% / 2.163%; routability 107%"
+signoff-2.2-pre,2026-12-26,files of 0681e6d to decefbd in build/flow (grt22-td-repair),GDS and sign-off at both grades,0.1579,0,0.0836,0 (every route of the stage),0,599970,,"make signoff: both configurations 30 checks PASS and record FAIL alone (cell_area_um2, power_mw, setup_slack_ns, excepted_endpoints against 2.1's rows); every own check PASS (clock 2.196 / 0.491 ns, spares 92 groups farthest 141.7 um, abstract 265 pins 629 shapes); 150 MHz 19.734 mW, 137.5 MHz 18.09 mW and setup +0.764 ns (43 min 50 s)"
+ir-feed-2.2-pre,2026-12-26,layout of signoff-2.2-pre,make ir-feed GRADE=150 and GRADE=137.5,,,,,,,,"150 MHz: workload 19.608 mW 0.593% / 0.320% (kit 0.114% / 0.095%), default 238.1 mW 2.612% / 2.691% (kit 1.682% / 2.049%); 137.5 MHz: workload 17.975 mW 0.544% / 0.293%, default 218.3 mW 2.395% / 2.467% (kit 1.542% / 1.878%); PASS both"
+rebuild-2.2,2026-12-26,files of decefbd to the release candidate from an empty build/flow and build/synth,GDS and views,,,,,,,,"make finish, make views, make release-digest: 18 of 18 digests equal signoff-2.2-pre's; written to eco/release_2.2.sha256"
