@@ -44,7 +44,57 @@ differently) and fills the fixed core to 53.0% (505,904 um2 of cells and
 574,679 um2 of memories). The outline check (``make outline-check``) holds
 the die's aspect to 1.400 within 0.002 and the utilization at the floorplan
 to 53% within half a point, and fails on the earlier die of 1707.84 um x
-1228.50 um (aspect 1.3902).
+1228.50 um (aspect 1.3902). Revision 2.2's netlist, synthesized at 6.666 ns,
+asks for a core of 1691.52 um x 1209.60 um and fills the fixed core to
+53.2% (509,859 um2 of cells and the same memories, run release-2.2).
+
+Speed grades
+------------
+
+Revision 2.2 builds the layout at the 150 MHz grade's period, 6.666 ns
+(``constraints/flow.sdc``), and the same layout is signed off at 150 MHz and
+at the specification's 137.5 MHz. Every stage that reads timing therefore
+works to 6.666 ns: synthesis, the register copies' slack bound (15% of the
+period, 1.0 ns), placement and tree repair, the global route's repair and
+the hold repair after routing. Nothing else in this document changes with
+the grade. The floorplan, pins, rail zones, channels and the way the tree
+is built are those of revision 2.1.
+
+Closing at 6.666 ns took sizing and buffering alone (``runs/speed_150.rst``).
+On revision 2.1's layout timed at that period the ``h_s1`` and ``b_s1``
+stages failed by up to 0.103 ns, on paths of weak cells that repair at
+7.272 ns had had no reason to touch. Figures of the release layout (run
+release-2.2) against revision 2.1 (run release-2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 2.1
+     - Revision 2.2
+   * - Synthesized cells
+     - 29,690
+     - 30,041
+   * - Cell area, standard cells without fill
+     - 585,238 um2
+     - 599,968 um2
+   * - Copies added by the copy stage
+     - 61
+     - 90
+   * - Wire
+     - 2.034 m
+     - 2.036 m
+   * - Worst setup, 137.5 MHz
+     - +0.503 ns
+     - +0.764 ns
+   * - Worst setup, 150 MHz
+     - -0.103 ns (run reading-150)
+     - +0.158 ns
+
+Of the 14,730 um2 more cells, about 5,500 um2 came from sizing for the
+shorter period (run flow150-2.1), 400 um2 from routing by slack and
+8,900 um2 from the repair at global route, which is on again (section Power
+grid).
 
 Macro placement
 ---------------
@@ -403,24 +453,89 @@ Revision 2.0):
 A stack stays wherever its removal would leave more than two pitches
 (75.6 um) of rail between stacks or an open rail end more than one pitch
 past its last stack, except in the zones that keep none. The straps, their
-pitch and the supply pins are unchanged. At the top level's stated feed the
-workload's drop with the flow's resistances was 0.68% / 0.41% in revision
-2.0 (run ir-feed-grt20-final) and is 0.53% / 0.38% in revision 2.1, within
-the block's 1% share, because the workload's power fell by a fifth. At the
-default activity the drop rises from 1.7% / 2.7% to 3.7% / 2.9% with the
-flow's resistances (1.6% / 1.7% with the kit's), which no limit covers (run
-ir-feed-grt21-final, ``runs/global_route_overflow.rst``).
+pitch and the supply pins are unchanged, and revision 2.2 keeps revision
+2.1's zones. The final DEF holds 4,341 stacks on ``VDD`` and 4,346 on
+``VSS`` (revision 2.1: 4,299 and 4,257).
 
-The global router weighs every net alike (``-critical_nets_percentage 0`` in
-``flow/config.mk``). With nets weighted by slack, one to four tracks of
-overflow were left in the Hermitian operand column and below the stack
-corners, where the operand and read-data nets on the critical stages had
-taken the short way. The global-route stage makes no repair of its own
-(``SKIP_INCREMENTAL_REPAIR``): on the router's estimates, which read setup
-about 0.6 ns worse than the extracted layout, it resized 3,848 cells and
-rebuilt 459 cones for paths that met, and each round brought a track or two
-of overflow back. Setup is repaired after the tree, and hold after the tree
-and after routing on the extracted layout.
+At the top level's stated feed, with the flow's resistances, the drops
+``VDD`` / ``VSS`` were (revision 2.0: run ir-feed-grt20-final, revision 2.1:
+run ir-feed-grt21-final, revision 2.2: run release-2.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Workload
+     - Default activity
+   * - 2.0
+     - 0.68% / 0.41%
+     - 1.7% / 2.7%
+   * - 2.1
+     - 0.53% / 0.38%
+     - 3.7% / 2.9%
+   * - 2.2, 137.5 MHz
+     - 0.544% / 0.293%
+     - 2.395% / 2.467%
+   * - 2.2, 150 MHz
+     - 0.593% / 0.320%
+     - 2.612% / 2.691%
+
+The workload stays within the block's 1% share. The default activity draws
+238 mW at 150 MHz (218 mW at 137.5 MHz), yet its drop fell below revision
+2.1's, since the cells that gathered where the zones leave the longest
+spans between stacks are placed and sized differently at 6.666 ns. Its worst
+points are now in the rows below the north-west stack corner's keep-out
+(``VDD``) and at the lower edge of channel B's operand zone (``VSS``). The
+feed check (``make ir-feed``) now also fails a default-activity run over 3%
+on either rail, which revision 2.1's layout would have failed on ``VDD``.
+Revision 2.2 passes it at both grades, with about 0.3% to spare at 150 MHz.
+Three trials that restored stacks where the drop peaks each left two tracks
+of overflow on the first route and were dropped
+(``runs/global_route_overflow.rst``, section Revision 2.2).
+
+The global router weighs nets by slack, and the global-route stage repairs
+setup and hold on the router's estimates (the flow's defaults, in
+``flow/config.mk``). Revision 2.1 had turned both off to win its last
+track: with nets weighted by slack, one to four tracks of overflow were left
+in the Hermitian operand column and below the stack corners, and the repair
+at global route resized 3,848 cells for paths that met and brought a track
+or two back each round. At 6.666 ns both were turned on again and judged by
+full runs (``runs/speed_150.rst``, ``runs/global_route_overflow.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route
+     - Overflow, first / incremental
+     - Setup / hold at 150 MHz (ns)
+     - Cell area (um2)
+   * - flow150-2.1
+     - by congestion, no repair
+     - 0 / 0
+     - +0.163 / +0.082
+     - 590,692
+   * - grt22-td
+     - by slack, no repair
+     - 0 / 0
+     - +0.161 / +0.083
+     - 591,080
+   * - grt22-td-repair
+     - by slack, with repair
+     - 0 / 0
+     - +0.158 / +0.084
+     - 599,967
+
+The layout keeps grt22-td-repair, so that the router and the repair see the
+period that they close. The repair reads 112 failing endpoints on the
+router's estimate, which is still about 0.6 ns pessimistic, and resizes
+3,272 cells, 3,119 of them up. That costs 8,900 um2 and 0.27 mW against
+grt22-td for no sign-off slack, within the budgets. The first route still
+had 4 tracks over after its fourth extra round and none after the
+fifth, and trials one change away ended one or two tracks over, so the
+margin is still about one track. The router's routability check reads 107%
+on grt22-td-repair's global route (revision 2.1: 109%), with no gcell edge
+short. Hold is repaired again after routing on the extracted layout.
 
 A memory's supply pins are Metal4 bars across its pin edge, ``VDD!`` in the
 band next to the pins, ``VDDARRAY!`` in the far band and ``VSS!`` over both.
@@ -445,7 +560,7 @@ Clock tree
 
 ``clk`` enters at the south-west corner, so the tree must cross the die to
 the north-east stack. A trunk of seven ``sg13g2_buf_16`` cells is placed
-along 1263 um from the pin to the middle of the band (851, 503 um), on a
+along 1269 um from the pin to the middle of the band (855, 501 um), on a
 non-default rule of double width and double spacing, and is kept as
 placed. Below it the tree builder balances the registers with at most 8
 loads a driver, the library's fanout limit. ``axi_clk`` is built below the
@@ -469,8 +584,8 @@ skew of 0.917 ns on a trial layout. A latency on the entry pin is not
 taken up by the builder (it converts only register and memory pins). After
 the tree, each entry is therefore moved up the built tree, a level at a
 time, while its registers arrive after the latest register of the main
-tree and the move brings them earlier (``flow/cts_repair.tcl``). On the
-release layout each entry moved up one level.
+tree and the move brings them earlier (``flow/cts_repair.tcl``). Each entry
+moved up one level in revision 2.1 and two levels in revision 2.2.
 
 Every memory's capture registers are clocked through a gate that opens in
 the cycle after a read (revision 2.1), and the tree builder balances each
@@ -480,6 +595,10 @@ The port budgets are read again once the tree is built, since they count
 from the mean clock arrival at the registers, and timing is then repaired
 at the slow and fast corners. The tree's figures at the slow corner are
 measured on each layout by the clock-tree check (README, table of targets).
+On the revision 2.2 layout it reads 2.196 ns of insertion and 0.491 ns of
+skew, against 2.158 ns and 0.428 ns in revision 2.1 (runs release-2.2 and
+release-2.1). The tree is built at 6.666 ns, but its figures do not depend
+on the grade.
 
 Scan
 ----
@@ -487,11 +606,11 @@ Scan
 Every flip-flop is swapped for its scan twin right after the floorplan,
 before the grid, with its scan input on its own output. The chains are
 stitched once global placement has ended, so the stitch never moves the
-functional placement. The 3,410 flip-flops on ``clk`` are parted into
-strips from west to east, and each strip is walked in narrow columns, up one
-and down the next, so that each chain starts and ends at the south edge near
-the scan pins. The registers of a channel fence are taken in one run where
-the walk first reaches the top.
+functional placement. The flip-flops on ``clk`` (3,508 in revision 2.2) are
+parted into strips from west to east, and each strip is walked in narrow
+columns, up one and down the next, so that each chain starts and ends at the
+south edge near the scan pins. The registers of a channel fence are taken in
+one run where the walk first reaches the top.
 
 The 94 flip-flops on ``axi_clk`` run together at the end of one chain, the
 one whose strip holds their median (chain 3), so that only one place in the
@@ -499,8 +618,8 @@ design passes from one clock to the other. A lockup latch
 (``scan_lockup_0``, sg13g2_dllrq_1) stands there. It is open while
 ``clk`` is low at the launching flip-flop, so the bit crosses half a cycle
 after it was launched and holds through the skew between the two trees.
-Every chain holds 438 flip-flops. No chain ends on the first stage of a
-reset synchronizer.
+In revision 2.2 every chain holds 450 or 451 flip-flops. No chain ends on
+the first stage of a reset synchronizer.
 
 The scan ports were buffered with the others before the chains existed.
 Each scan input keeps its buffer, and each scan output's buffer is moved
@@ -526,7 +645,8 @@ constraints and the placement's parasitics.
   are taken out first, and an inverter counts as the loads that it drives
   and moves with the register. A point inside a macro or a channel fence is
   replaced by the nearest point outside both.
-- A register whose worst path has less than 15% of the period (1.09 ns) and
+- A register whose worst path has less than 15% of the period (1.0 ns at
+  the flow's 6.666 ns, 1.09 ns at 7.272 ns before revision 2.2) and
   whose loads fall into two parts more than 150 um apart keeps the nearer
   part and gets a copy (``_placed1``) on the other. At global placement the
   arithmetic stages' worst paths read 0.0 to 0.6 ns, and the paths of the
@@ -580,35 +700,35 @@ flip-flop with reset, so that it can take the place of any register.
    * - flop
      - ``sg13g2_sdfrbpq_1``
      - 5
-     - 87
+     - 92
    * - nand
      - ``sg13g2_nand2_1``
      - 2
-     - 87
+     - 92
    * - nor
      - ``sg13g2_nor2_1``
      - 2
-     - 87
+     - 92
    * - inv
      - ``sg13g2_inv_2``
      - 1
-     - 87
+     - 92
    * - mux
      - ``sg13g2_mux2_1``
      - 3
-     - 87
+     - 92
    * - and
      - ``sg13g2_and2_1``
      - 2
-     - 87
+     - 92
    * - or
      - ``sg13g2_or2_1``
      - 2
-     - 87
+     - 92
    * - buf
      - ``sg13g2_buf_2``
      - 1
-     - 87
+     - 92
 
 The spares stand apart from the design: they and their tie cells are left
 out of every cell count and of the 53% starting utilization in this
@@ -630,9 +750,9 @@ its fence.
 
 The 20 um in hand covers two things:
 
-- Legalization does not keep a group whole. In the revision 2.1 layout 78 of
-  the 87 groups stand on two to four rows, and half the width plus height of
-  the box of a group's spares is a median 16.1 um and at most 26.6 um,
+- Legalization does not keep a group whole. In the revision 2.2 layout 83 of
+  the 92 groups stand on two to four rows, and half the width plus height of
+  the box of a group's spares is a median 15.8 um and at most 29.9 um,
   against 12.48 um for a whole group.
 - A change that uses part of a group sends its registers to the next wholly
   free group, so a denser cover leaves a second group in reach of more
@@ -643,8 +763,8 @@ derives the count from the layout's rows and registers, for whole groups on
 one row. Its lower bound is a set of registers no two of which a group
 anywhere on the rows can reach, so every cover needs one group for each;
 its greedy cover is the spare stage's method on a finer grid (a candidate
-every 4.8 um along every row that holds a group). On the revision 2.1 layout
-(3573 registers, run release-2.1):
+every 4.8 um along every row that holds a group). On the revision 2.2 layout
+(3,602 registers, run release-2.2):
 
 .. list-table::
    :header-rows: 1
@@ -654,26 +774,28 @@ every 4.8 um along every row that holds a group). On the revision 2.1 layout
      - Greedy cover
      - Registers with a second group within 150 um
    * - 150 um
-     - 41
+     - 42
      - 65
-     - 1,794
+     - 2,051
    * - 130 um (planning reach)
      - 53
-     - 80
-     - 2,607
+     - 82
+     - 2,643
 
 The greedy count moves by a few groups with the candidate grid, so it is an
 estimate and not the least count, which lies between the two columns. The
 spare stage, on its 40 um grid and on the placement before legalization,
-placed 87 groups (83 in revision 2.0). The farthest register of the final
-layout is 136.7 um from a group (``u_comparator.c_limit[22]``), and none is
+placed 92 groups (87 in revision 2.1, 83 in revision 2.0). The farthest
+register of the final layout is 141.7 um from a group
+(``u_hermitian.h_s2_addr[2]``, 136.7 um in revision 2.1), and none is
 beyond 150 um (``make spare-reach``). Release 1.1's 47 groups had been
 planned for 150 um in a straight line and left 654 registers beyond 150 um
 along the axes.
 
-The 87 groups hold 696 spares and 261 tie cells, 13,260 um2 in all. That is
-2.37% of the cells and 2.27% of the cell area of the layout's standard
-cells without fill, and 1.73% and 1.94% for the spares alone.
+The 92 groups hold 736 spares and 276 tie cells, 14,022 um2 in all. That is
+2.48% of the cells and 2.34% of the cell area of the layout's standard
+cells without fill, and 1.81% and 2.00% for the spares alone (revision 2.1:
+87 groups, 13,260 um2).
 
 The spares change the layout's timing a little, because the legalizer moves
 its neighbours to make room for them. The slack check of the sign-off

@@ -8,27 +8,75 @@ edge, ``trip`` and the block sums on the east edge, and AXI4-Lite, the resets
 and scan on the south edge. These notes give what the top level must provide
 and what it may do around the block.
 
-These notes describe revision 2.1, a drop-in replacement for release 2.0
-with change C2: clock gates on registers that hold their value, which bring
-the workload's power from 23.66 mW to 17.72 mW. The ports, their
-behaviour, every latency and ``ID`` (0x5A4C0200) are revision 2.0's. The
-block is synthesized, placed and routed afresh, inside release 2.0's outline
-and with every signal pin fixed where release 2.0 put it. Release 2.0 stays
-buildable from commit 6e2432f, whose copy of these notes describes it and
-its differences from release 1.2.1.
+These notes describe revision 2.2, which is revision 2.1 placed and routed
+again for a speed grade of 150 MHz (``clk`` at 6.666 ns, ``axi_clk`` at
+13.332 ns). The RTL is revision 2.1's, so the ports, their behaviour, every
+latency and ``ID`` (0x5A4C0200) are unchanged. One layout is signed off at
+both grades, the specification's 137.5 MHz and 150 MHz, and it is a drop-in
+replacement for releases 2.0 and 2.1. It stands inside release 2.0's
+outline, with every signal pin fixed where release 2.0 put it. Revision 2.1
+stays buildable from commit 117f584, whose copy of these notes describes it
+and its differences from release 2.0.
 
-We compared revision 2.1 with release 2.0 by script on the two abstracts and
-pin order files (revision 2.1's views from run release-2.1):
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``axi_clk``
+     - Sign-off configuration
+     - Mode constraints
+   * - 137.5 MHz
+     - 7.272 ns
+     - 14.544 ns
+     - ``signoff/sar_checker.toml``
+     - ``func.sdc``, ``capture.sdc``, ``shift.sdc``
+   * - 150 MHz
+     - 6.666 ns
+     - 13.332 ns
+     - ``signoff/sar_checker_150.toml``
+     - ``func_150.sdc``, ``capture_150.sdc``, ``shift.sdc``
+
+Shift runs at 40 ns in either grade. The layout is built at 6.666 ns, which
+covers the slower grade. Its worst slacks (ns, slow corner for setup) and
+the workload's power (run release-2.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup, any mode
+     - Setup, functional mode
+     - Hold, fast corner
+     - Workload power
+   * - 137.5 MHz
+     - +0.764 (capture)
+     - +0.999
+     - +0.084
+     - 18.09 mW
+   * - 150 MHz
+     - +0.158 (capture)
+     - +0.393
+     - +0.084
+     - 19.73 mW
+
+Both grades stay within the chip's power goal of 21.3 mW. The worst setup
+path of either grade is the capture-mode path from ``rst_n`` to
+``s_axi_wready`` (section Resets), and the worst functional path ends in
+channel B's ``b_s1`` stage.
+
+We compared revision 2.2 with releases 2.0 and 2.1 by script on the
+abstracts and pin order files (revision 2.2's views from run release-2.2):
 
 - The outline, the pins, the supply straps and the obstructions are kept.
   ``make abstract-check`` finds the abstract's size, all 265 pins with their
   shapes (the 263 signal pins and the ``VDD`` and ``VSS`` strap pins) and
   the obstructions on every layer equal to release 2.0's
-  (``eco/abstract_2.0.txt``), and the pin order file is the same byte for
-  byte.
-- The antenna figures of 253 pins differ, since the nets behind the pins
-  were routed again, and the gate or diffusion area of 51 among them
-  (section Antennas at the edge).
+  (``eco/abstract_2.0.txt``), and the pin order file is the same as
+  revision 2.1's byte for byte, which is release 2.0's.
+- The antenna figures of 253 signal pins differ from revision 2.1's, since
+  the nets behind the pins were routed again, and the gate or diffusion
+  area of 43 among them (section Antennas at the edge).
 - The timing views differ, since the block's paths were placed and routed
   again (section Hand-off views).
 
@@ -36,7 +84,7 @@ So the top keeps its floorplan, pins and supply connections, and reads the
 new LEF for its antenna figures and the new Liberty views for timing.
 
 Each section names the run that its figures come from. Where none is named,
-they come from the layout and views of run release-2.1.
+they come from the layout and views of run release-2.2.
 
 Outline and pins
 ----------------
@@ -76,12 +124,12 @@ reaches 0.72 um into the die from its edge. No pin stands on the north edge.
      - 135: ``s_axi_*``, ``axi_clk_en``, ``rst_n``, ``s_axi_aresetn``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
-The exact place of every pin is in ``sar_checker_pins.txt``. Within each span
-the order is that of revision 2.0, which revision 2.1 keeps (the pins are
-fixed from ``flow/pin_positions.txt``), and differs from release 1.2.1's. Four
-inputs reach no logic, because the slave ignores address bits 1:0
-(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``). Two outputs are tied low,
-because a response is OKAY or SLVERR (``s_axi_bresp[0]``,
+The exact place of every pin is in ``sar_checker_pins.txt``. Within each
+span the order is that of revision 2.0, which revisions 2.1 and 2.2 keep
+(the pins are fixed from ``flow/pin_positions.txt``), and differs from
+release 1.2.1's. Four inputs reach no logic, because the slave ignores
+address bits 1:0 (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``). Two outputs
+are tied low, because a response is OKAY or SLVERR (``s_axi_bresp[0]``,
 ``s_axi_rresp[0]``).
 
 Supply
@@ -114,24 +162,26 @@ The memories' ``VDD!`` and ``VDDARRAY!`` run at the core supply and join
 domain.
 
 Via stacks of three cuts join the Metal1 rails to the straps. Revisions 2.0
-and 2.1 keep fewer of them where the wiring is densest, to free routing
-tracks (``doc/floorplan.rst``, section Power grid):
+to 2.2 keep fewer of them where the wiring is densest, to free routing
+tracks (``doc/floorplan.rst``, section Power grid). Revision 2.2 keeps
+revision 2.1's zones:
 
 - within 200 um of the middle gap (170 um in revision 2.0), neighbouring
   rails of a net join alternate strap pairs
 - at the open end of each inner channel, the rails skip the first strap pair
   and join the second
 - below each inner stack's corner at the gap, in the band's top 70 um, the
-  rails skip the first two strap pairs (revision 2.1)
+  rails skip the first two strap pairs
 - over the cells that the input slots and channel B's held vector feed, and
   60 um round them, every rail joins only every second pair, and in the
   densest half of the Hermitian operand cells and 20 um round it no pair
-  (revision 2.1)
 
 Outside the zones that keep no stack, a stack stays wherever its removal
 would leave more than 75.6 um of rail between stacks, or an open rail end
-more than 37.8 um past its last stack. The final DEF holds 4,299 stacks on
-``VDD`` and 4,257 on ``VSS``, against 4,361 and 4,380 in release 2.0.
+more than 37.8 um past its last stack. The operand zones are found from the
+placed cells, so their stacks follow the placement. The final DEF holds 4,341
+stacks on ``VDD`` and 4,346 on ``VSS``, against 4,299 and 4,257 in revision
+2.1 and 4,361 and 4,380 in release 2.0.
 
 The top feeds the straps on TopMetal2, as the feed run states it:
 
@@ -141,52 +191,85 @@ The top feeds the straps on TopMetal2, as the feed run states it:
 - a TopVia2 array of 2 by 5 cuts at every crossing of a line with a
   full-height strap of its own net (12 lines of each net, 552 ``VDD`` and
   528 ``VSS`` landings)
-- 14.7 mA per rail on the workload (17.60 mW at 1.2 V, typical corner), and
-  167 mA per rail at the flow's default activity (200.5 mW), which is the
-  bound
+
+The current per rail is the power at 1.2 V, typical corner, in the feed
+runs (``make ir-feed GRADE=150`` and ``GRADE=137.5``). The default activity
+is the flow's vectorless estimate and is the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Workload
+     - Default activity
+   * - 137.5 MHz
+     - 15.0 mA (17.98 mW)
+     - 182 mA (218.3 mW)
+   * - 150 MHz
+     - 16.3 mA (19.61 mW)
+     - 198 mA (238.1 mW)
 
 The static drop limit of 3% per rail is divided between the levels, since
 their drops add. The block takes 1.0% (12 mV) from the TopMetal2 landings to
 its cells, and the top takes 2.0% (24 mV) from its supply to the landings at
-the block's current. With sources only at the landings, the feed run
-ir-feed-grt21-final, on the layout that the release run repeated, reads the
-following worst drops in the block.
+the block's current. With sources only at the landings, the feed runs of
+release-2.2 read the following worst drops in the block, ``VDD`` / ``VSS``.
 
 .. list-table::
    :header-rows: 1
 
    * - Activity
      - Layer resistances
-     - ``VDD``
-     - ``VSS``
+     - 137.5 MHz
+     - 150 MHz
+     - Revision 2.1 (137.5 MHz)
    * - workload
      - flow
-     - 0.53%
-     - 0.38%
+     - 0.544% / 0.293%
+     - 0.593% / 0.320%
+     - 0.53% / 0.38%
    * - workload
      - kit
-     - 0.09%
-     - 0.09%
+     - 0.105% / 0.087%
+     - 0.114% / 0.095%
+     - 0.09% / 0.09%
    * - default
      - flow
-     - 3.69%
-     - 2.86%
+     - 2.395% / 2.467%
+     - 2.612% / 2.691%
+     - 3.69% / 2.86%
    * - default
      - kit
-     - 1.58%
-     - 1.71%
+     - 1.542% / 1.878%
+     - 1.682% / 2.049%
+     - 1.58% / 1.71%
 
-The workload stays within the block's share, and ``make ir-feed`` fails
-when it does not. At the default-activity bound the block is over its share
-with either set of resistances, and with the flow's resistances over the 3%
-limit on ``VDD`` (release 2.0 read 1.74% and 2.72% there): the bare rails
-below the stack corners and at the wider checker zone carry it. The
-workload's worst points lie at the mouths of the inner channels (810.7,
-1069.7 um and 887.5, 1073.5 um), where the rails have no stack under the
-first strap pair. At the default activity they are at (713.0, 880.7 um) on
-``VDD``, under the north-west stack corner, and (753.1, 627.2 um) on
-``VSS``. The sign-off command's ``ir`` check, which feeds every strap over
-its whole length, reads 0.093% on ``VDD`` and 0.092% on ``VSS`` (run release-2.1).
+The revision 2.1 figures are from run ir-feed-grt21-final. ``make ir-feed``
+fails when the workload exceeds the block's 1% share on a rail, or when a
+default-activity run exceeds the 3% limit on a rail. Both grades pass. At
+the default activity the block is over its share with either set of
+resistances, but within 3% on each rail, where revision 2.1 read 3.69% on
+``VDD``. The 150 MHz grade leaves about 0.3% to the limit.
+
+The worst points moved with the placement, since the zones are revision
+2.1's but the cells that gather where they leave the longest rail spans are
+placed and sized differently at 6.666 ns. The points below are those at
+150 MHz with the flow's resistances, and at 137.5 MHz they lie within 5 um
+of them:
+
+- workload: at the mouth of the north-west inner channel (808.3, 1069.7 um
+  on ``VDD`` and 813.1, 1073.5 um on ``VSS``), where the rails have no stack
+  under the first strap pair
+- default activity, ``VDD``: in the rows below the north-west stack corner's
+  keep-out (736.6, 865.6 um)
+- default activity, ``VSS``: at the lower edge of channel B's operand zone
+  (813.8, 605.1 um)
+
+Revision 2.1's default-activity points were under the north-west stack
+corner (713.0, 880.7 um) and at (753.1, 627.2 um). The sign-off command's
+``ir`` check, which feeds every strap over its whole length, reads 0.113%
+on ``VDD`` and 0.094% on ``VSS`` at 150 MHz, and 0.104% and 0.086% at
+137.5 MHz.
 
 The straps stood on a 75.6 um pitch until the same analysis of an earlier
 layout read 4.67% on ``VSS`` at the default activity, almost all of it in the
@@ -226,30 +309,31 @@ Liberty views hold the insertion as the clock tree paths of ``clk``
      - Mean arrival at the registers (ns)
      - Early and late arrival with 5% OCV (ns)
    * - slow
-     - 1.571 to 1.967
-     - 1.951
-     - 1.565 to 2.158
+     - 1.549 to 2.059
+     - 2.015
+     - 1.543 to 2.196
    * - typ
-     - 1.038 to 1.271
-     - 1.248
-     - 1.014 to 1.362
+     - 1.020 to 1.328
+     - 1.286
+     - 0.998 to 1.402
    * - fast
-     - 0.733 to 0.910
-     - 0.862
-     - 0.696 to 0.947
+     - 0.735 to 0.922
+     - 0.884
+     - 0.704 to 0.968
 
-The nominal insertion is read from the Liberty views, at zero slew on
-``clk``. The mean arrival is what the port budgets count from, as the
-sign-off command reads it on its extraction (``axi_clk``: 1.946, 1.252 and
-0.870 ns). The OCV arrivals are the earliest and the latest at any clock
-pin, memories included, in the own checks' timing sessions on the
-sign-off's extraction. There the own clock tree check reads 2.158 ns of
-insertion and 0.428 ns of skew at slow, within the limits of 2.7 ns and
-0.6 ns. The capture registers behind their clock gates are counted with
-the rest; the channels' entries are moved up the tree until their
-registers meet the main tree (``doc/floorplan.rst``, Clock tree). The top's
-neighbours of the block should be clocked at the block's mean arrival, so
-that the budgets below hold as they are.
+The tree does not depend on the grade, so the table holds for both. The
+nominal insertion is read from the Liberty views, at zero slew on ``clk``.
+The mean arrival is what the port budgets count from, as the sign-off
+command reads it on its extraction (``axi_clk``: 2.018, 1.293 and 0.891
+ns). The OCV arrivals are the earliest and the latest at any clock pin,
+memories included, in the own checks' timing sessions on the sign-off's
+extraction. There the own clock tree check reads 2.196 ns of insertion and
+0.491 ns of skew at slow, within the limits of 2.7 ns and 0.6 ns (revision
+2.1: 2.158 ns and 0.428 ns). The capture registers behind their clock gates
+are counted with the rest, and each channel's entry was moved up the tree
+by two levels until its registers met the main tree (``doc/floorplan.rst``,
+Clock tree). The top's neighbours of the block should be clocked at the
+block's mean arrival, so that the budgets below hold as they are.
 
 ``axi_clk`` is made inside the block, by a clock gate on ``clk`` that
 ``axi_clk_en`` enables. The chip's clock generator drives ``axi_clk_en`` from
@@ -292,9 +376,9 @@ without a clock. In test mode the reset pins bypass the synchronizers.
 The resets need no order, and either may be asserted alone, but the core
 reset is required after test mode. Each takes effect up to two ``axi_clk``
 edges after its pin falls and ends two ``axi_clk`` edges after it rises. The
-block bounds each reset input by one ``clk`` period from its pin to the
-synchronizer and checks no hold on it, so the top may drive them from an
-asynchronous source.
+block bounds each reset input by one ``clk`` period of the grade (6.666 ns
+or 7.272 ns) from its pin to the synchronizer and checks no hold on it, so
+the top may drive them from an asynchronous source.
 
 The AXI4-Lite ready outputs are gated by the core's synchronized reset
 (``s_axi_awready = (state == WRITE) & ~aw_held & core_rst_n``), so that no
@@ -302,20 +386,41 @@ transfer is taken while the core is in reset. In functional mode that term
 comes from the last synchronizer stage, a register. In test mode the bypass
 hands ``rst_n`` straight to it, which makes a combinational path from the
 ``rst_n`` pin to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in
-capture mode.
-The path is timed with the ports' budgets and was the worst path of any
-mode in release 2.0 (+0.600 ns). Release 2.1 keeps the gating and the
-bypass unchanged. The tester holds ``rst_n`` static in capture mode, so the
-path carries no transition there.
+capture mode. Revision 2.2 keeps the gating and the bypass unchanged. The
+tester holds ``rst_n`` static in capture mode, so the path carries no
+transition there.
+
+The path is timed with the ports' budgets. The reset input is bounded by
+one ``clk`` period and ``s_axi_wready`` keeps its 5.8 ns output budget, so
+what is left for the path's cells shrinks with the period. It is the worst
+setup path of any mode at both grades (run release-2.2, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Left for the cells (ns)
+     - Slack to ``s_axi_wready`` (ns)
+   * - 137.5 MHz
+     - 1.472
+     - +0.764
+   * - 150 MHz
+     - 0.866
+     - +0.158
+
+The cells take 0.708 ns, ending in an ``sg13g2_buf_2`` output buffer. The
+path was the worst of any mode in release 2.0 as well (+0.600 ns at
+137.5 MHz).
 
 Port budgets
 ------------
 
 The budgets are the top's share of each path, as input and output delays
 that count from the mean arrival of the port's clock at the block's
-registers (table above). The block's constraints assume an ``sg13g2_buf_4``
-driving every input and 20 fF on every output. The Liberty views leave the
-driver out, so the top's own driver counts.
+registers (table above). The budgets in ns are the same at both grades,
+except those that follow the period. The block's constraints assume an
+``sg13g2_buf_4`` driving every input and 20 fF on every output. The Liberty
+views leave the driver out, so the top's own driver counts.
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +447,14 @@ driver out, so the top's own driver counts.
      - 2.6
    * - AXI4-Lite
      - ``s_axi_*``
-     - ``axi_clk`` (14.544 ns)
+     - ``axi_clk`` (13.332 ns at 150 MHz, 14.544 ns at 137.5 MHz)
      - 5.8
      - 5.8
    * - Scan
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - ``clk``
-     - 2.909 (40% of the period)
-     - 2.909
+     - 40% of the period: 2.666 at 150 MHz, 2.909 at 137.5 MHz
+     - 2.666 or 2.909
 
 Every minimum delay is 0. In shift mode every port but ``clk`` and the
 resets carries 16 ns (40% of 40 ns) on ``clk``.
@@ -357,9 +462,9 @@ resets carries 16 ns (40% of 40 ns) on ``clk``.
 Scan
 ----
 
-The block has eight chains of 440 or 441 flip-flops, 3,527 in all, spare
+The block has eight chains of 450 or 451 flip-flops, 3,602 in all, spare
 flip-flops aside. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Repair
-has put 4 to 24 inverters into each chain, always an even number between
+has put 4 to 14 inverters into each chain, always an even number between
 two neighbouring flip-flops, so every bit stays as it entered along the
 whole chain. ``test_mode`` is high in both test modes, and ``scan_en`` is
 high in shift. Both are static within a mode. The block holds them by case
@@ -379,13 +484,13 @@ a mismatch, with ``trip`` high in every shift cycle.
 Spare cells and ECOs
 --------------------
 
-The block holds 87 groups of spare cells for metal-only changes, 696 cells
-in all (87 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
+The block holds 92 groups of spare cells for metal-only changes, 736 cells
+in all (92 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_and2_1``,
-``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 261 ``sg13g2_tielo`` cells that
+``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 276 ``sg13g2_tielo`` cells that
 tie their inputs low. Every register has a group within 150 um along the
 routing axes, from its centre to the centre of the group's farthest spare.
-The farthest register (``u_comparator.c_limit[22]``) is 136.7 um from its
+The farthest register (``u_hermitian.h_s2_addr[2]``) is 141.7 um from its
 nearest group, as ``make spares-count`` measures it (``doc/floorplan.rst``,
 section Spare cells). No spare is in use. The cells are named ``spare_*`` and
 stand in the netlist, the DEF and the GDS, but have no function. Their
@@ -393,7 +498,7 @@ outputs are open, and the spare flip-flops have their clock tied, join no
 scan chain and are held in reset. They are left out of the block's cell
 counts.
 
-A change is made on the 2.0 base in these steps:
+A change is made on the base layout in these steps:
 
 - ``make eco ECO_CHANGES=eco/NAME.tcl`` connects spares into the final
   database as the change file says, routes again only the nets that it
@@ -410,14 +515,14 @@ A change is made on the 2.0 base in these steps:
   change.
 
 The change is judged with its own sign-off configuration, which includes
-the block's limits, names the 2.0 base DEF as the start of its ``[frozen]``
+the block's limits, names the base DEF as the start of its ``[frozen]``
 table and fails if a cell was added, removed, resized or moved. Release
 1.2.1 made change C1 this way, with 16 spares of release 1.1's 47 groups.
 
 ``make eco-empty`` runs the change file ``eco/empty.tcl``, which changes
 nothing, and checks that the variant's DEF, netlist, SPEF and GDS equal the
 base's (the GDS without its write dates). ``make signoff`` runs it, and on
-the 2.0 base all four files are equal.
+the revision 2.2 base all four files are equal.
 
 Antennas at the edge
 --------------------
@@ -438,54 +543,58 @@ inputs reach no cell and carry no figure.
      - ``sg13g2_buf_1``
      - 0.1807
      -
-   * - ``dm_fwd_i[2,4,7]``, ``s_axi_aresetn``
+   * - ``dm_fwd_q[1]``, ``dm_valid``, ``rst_n``, ``s_axi_aresetn``
      - ``sg13g2_buf_2``
      - 0.2132
      -
-   * - ``scan_en``, ``scan_in[2:6]``
+   * - ``scan_in[1:4]``, ``scan_in[6]``
      - ``sg13g2_buf_4``
      - 0.3146
+     -
+   * - ``scan_en``
+     - ``sg13g2_buf_8``
+     - 0.7254
      -
    * - ``clk``
      - ``sg13g2_buf_16``
      - 1.4508
      -
-   * - 92 outputs, all others
+   * - 63 outputs, all others
      - ``sg13g2_buf_1``
      -
      - 0.7086
-   * - ``bs_data[10,38,39,58]``, ``bs_valid``, ``s_axi_rdata[26,29]``
+   * - ``bs_data[3:5,7,8,39,40]``, ``s_axi_rdata[4:6,8,11:14,16:31]``,
+       ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``, ``trip``
      - ``sg13g2_buf_2``
      -
      - 0.7068
-   * - ``bs_data[25:29]``, ``bs_data[31]``
+   * - ``bs_data[25:27]``
      - ``sg13g2_inv_2``
      -
      - 0.7068
-   * - ``bs_data[23,24,30,32,33,36,37]``
+   * - ``bs_data[24,30:33,36,37]``
      - ``sg13g2_inv_1``
      -
      - 0.6324
-   * - ``scan_out[0,1,2,4,5,6]``
+   * - ``scan_out[3]``
+     - ``sg13g2_dlygate4sd1_1``
+     -
+     - 0.6324
+   * - ``bs_data[38]``, ``scan_out[0,1,2,4,5,6]``
      - ``sg13g2_buf_4``
      -
      - 1.4136
-   * - ``bs_data[34]``
+   * - ``bs_data[28,29,34,35]``
      - ``sg13g2_inv_4``
      -
      - 1.4136
-   * - ``bs_data[35]``
-     - ``sg13g2_inv_8``
-     -
-     - 2.8458
    * - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
      - ``sg13g2_tielo``
      -
      - 0.2992
 
-The top's antenna check sees these figures. The layout has one antenna diode
-(``ANTENNA_1``), on an internal net and on no pin's net, so a long
-top-level wire into any input needs a diode at the top.
+The top's antenna check sees these figures. The layout has no antenna
+diode, so a long top-level wire into any input needs a diode at the top.
 
 Metal fill and density
 ----------------------
@@ -499,9 +608,12 @@ Fast corner
 
 The kit characterizes the SRAMs' fast view at -55 C and the cells' at
 -40 C, so the block's fast timing and its fast Liberty view mix the two. The
-sign-off command's slack check reads a hold slack at fast of +0.091 ns in
-every mode, at the worst memory data input (``u_mat_a1``, ``A_DIN[34]``),
-and it rests on that mixed corner.
+sign-off command's slack check reads a hold slack at fast of +0.084 ns in
+every mode and at both grades, from ``scan_in[4]`` to the scan data pin of
+the capture register ``u_wlim.dout_q[2]``, and it rests on that mixed
+corner (run release-2.2, revision 2.1: +0.091 ns). The worst memory data
+input holds by +0.086 ns there (``u_wlim``, ``A_DIN[62]``, own checks'
+timing session).
 
 Hand-off views
 --------------
@@ -530,61 +642,72 @@ of a layout that is already in ``DIR``.
        ``flow/abstract_view.tcl``
    * - ``sar_checker_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Liberty at each corner, by ``flow/timing_view.tcl`` from
-       ``constraints/views.sdc``, one corner a session
+       ``constraints/views.sdc``, one corner a session, for both grades
    * - ``sar_checker_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - the constraints of each mode as read on the routed block, by
-       ``flow/mode_sdc.tcl``
+     - the constraints of each mode at 137.5 MHz as read on the routed
+       block, by ``flow/mode_sdc.tcl``
+   * - ``sar_checker_func_150.sdc``, ``_capture_150.sdc``
+     - the functional and capture constraints at 150 MHz, in the same way.
+       Shift runs at 40 ns in both grades, so ``sar_checker_shift.sdc``
+       serves both.
 
 The Liberty views are of the functional mode. They carry the block's 5%
-OCV in every timing arc, so the top must not derate the block's cell again.
-Only the clock tree paths are nominal.
+OCV in every timing arc, so the top must not derate the block's cells again.
+Only the clock tree paths are nominal. One view a corner serves both
+grades, because a view written with the clock at 6.666 ns equals the one
+written at 7.272 ns byte for byte. The top times the block with the same
+views at either grade, with its own constraints for the period.
 
 The written constraints name the register nearest the mean clock arrival at
 the slow corner as the reference of every port delay. Read at typ and fast,
-they give port slacks up to 3.5 ps from those of their sources at either
-corner, so a top that times the block at those corners with them sees port
-slacks shifted by that much.
-
-The antenna diode ``ANTENNA_1`` is a physical cell, so it stands in the DEF,
-the GDS and the SPEF but not in the netlist. OpenSTA warns of its pin and
-its net when it reads the netlist with the SPEF, and a top-level LVS against
-the netlist would miss it.
+they give port slacks slightly off those of their sources, so a top that
+times the block at those corners with them sees port slacks shifted by as
+much.
 
 ``scripts/check_views.py`` checks the views against the layout
 (``runs/views.rst``), and ``make views-check`` runs it with the comparison
-of the layout and views with the release's checksums
-(``eco/release_2.1.sha256``). On the views of run release-2.1 its three
-parts pass (the release record gives the lines):
+of the layout and every view with the release's checksums
+(``RELEASE_DIGEST``, ``eco/release_2.2.sha256`` for this release), which
+must list them all. The layout and views rebuilt from an empty folder equal
+that list in 18 of 18 files (run rebuild-2.2). The check of the views has
+three parts:
 
 - the abstract against the final DEF and the pin order (263 signal pins)
-- each Liberty view against the block's own timing at slow, typ and fast
-- each mode's written constraints against its sources at slow
+- each Liberty view against the block's own timing at slow, typ and fast,
+  at the clock period of each grade
+- each mode's written constraints against its sources at slow, with the
+  period read from the constraints
 
-Revision 2.1's views against release 2.0's:
+Revision 2.2's views against revision 2.1's (the views of run release-2.1):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Against release 2.0
+     - Against revision 2.1
    * - ``sar_checker.lef``
-     - The same size, pins, pin shapes, supply pin shapes and obstructions
-       (``make abstract-check``). 253 pins have other antenna figures, 51 of
-       them another gate or diffusion area.
+     - The same size, pins, pin shapes, supply pin shapes and obstructions,
+       all equal to release 2.0's (``make abstract-check``). 253 signal pins
+       have other antenna figures, 43 of them another gate or diffusion
+       area.
    * - ``sar_checker_pins.txt``
      - The same, byte for byte.
    * - ``sar_checker.gds``
      - A new layout in the same outline, with release 2.0's TopMetal1
        straps. The GDS files themselves were not compared.
    * - ``sar_checker.v``, ``sar_checker.spef``
-     - A new synthesis, placement and routing, with other instance and net
-       names.
+     - A new synthesis at 6.666 ns (30,041 cells against 29,690), placement
+       and routing, with other instance and net names.
    * - ``sar_checker_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - The same pins with new values. The arcs were not compared with
-       release 2.0's one by one; the top must time the block again with
-       the new views.
+     - The same pins and the same 510 arcs at each corner, with new values.
+       The values were not compared one by one; the top must time the
+       block again with the new views.
    * - ``sar_checker_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - The same clocks, delays and exceptions; the reference registers of
-       the port delays may differ, since they are the registers nearest the
+     - The same clocks, delays and exceptions. Only the reference registers
+       of the port delays differ, since they are the registers nearest the
        mean clock arrival of the new tree.
+   * - ``sar_checker_func_150.sdc``, ``_capture_150.sdc``
+     - New. Each equals its 137.5 MHz counterpart but for the ``clk``
+       period (6.666 ns), the reset bound of one period and the scan budget
+       (2.666 ns).

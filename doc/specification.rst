@@ -8,7 +8,8 @@ every 550 cycles, computes the local SAR of 32 virtual observation points
 amplifier when a result exceeds its limit, when the two channels disagree
 beyond a programmed tolerance, when a stored field fails parity, or when a
 vector is missed, early or malformed. It is one flat level, ``sar_checker``,
-on IHP SG13G2, closed at 137.5 MHz at the slow corner (1.08 V, 125 C).
+on IHP SG13G2, closed at 137.5 MHz at the slow corner (1.08 V, 125 C). The
+same layout also has a 150 MHz speed grade (section Speed grades).
 
 What is seen at the ports, registers and memory windows, and the outcome
 wherever requests meet, is specified in :doc:`interface`. The faults found in
@@ -258,14 +259,17 @@ Units and dataflow
        ``clock_divider``
 
 LANES is the sizing parameter and is 4. Cycles per point are 64/LANES, so
-only 4 finishes a vector in 512 cycles and keeps up with 250 kS/s.
+only 4 finishes a vector in 512 cycles and keeps up with 250 kS/s at
+137.5 MHz.
 
 The plan estimated 31,000 placed cells. Synthesis of the block at LANES = 4
 counts 29,594 cells (26,459 without buffers, inverters and ties, 3,504
 flip-flops, 47 clock gates), and the routed layout holds 36,157 placed
 instances with the repair buffers, the hold cells and the ties of the
 macros' unused pins. At LANES = 2 synthesis counts 23,424 cells. Revision
-2.1 synthesizes to 29,690 cells with 3,512 flip-flops and 62 clock gates.
+2.1 synthesizes to 29,690 cells with 3,512 flip-flops and 62 clock gates,
+and revision 2.2, the same RTL synthesized for the 150 MHz grade, to 30,041
+cells with the same flip-flops and clock gates.
 These counted figures replace the planned size, and the floorplan was sized
 from them.
 
@@ -487,6 +491,9 @@ Clocks, resets and modes
        ``axi_clk_en``
      - 14.544 ns, rising edges on ``clk`` rising edges
 
+These are the periods of the specification's grade. The 150 MHz grade runs
+``clk`` at 6.666 ns and ``axi_clk`` at 13.332 ns (section Speed grades).
+
 The chip's clock generator drives ``axi_clk_en`` high in every other ``clk``
 cycle, from the divider that clocks the AXI4-Lite master. ``axi_clk`` thus
 has the master's phase and keeps it through every reset. Paths between
@@ -543,15 +550,15 @@ register OR ``test_mode``), and the core reset is required after test mode.
    * - ``func``
      - 0
      - 0
-     - 7.272 ns
+     - 7.272 ns (6.666 ns at 150 MHz)
    * - ``shift``
      - 1
      - 1
-     - 40 ns (25 MHz)
+     - 40 ns (25 MHz) in both grades
    * - ``capture``
      - 0
      - 1
-     - 7.272 ns
+     - 7.272 ns (6.666 ns at 150 MHz)
 
 In test mode the reset synchronizers are bypassed by the reset ports. Every
 flip-flop is a scan flip-flop, and every clock gate is ``sg13g2_slgcp_1``
@@ -562,3 +569,44 @@ capture registers, each channel's copies of ``RESULT_SHIFT`` and its
 saturation mask (clocked when ``RESULT_SHIFT`` differs from them), the
 vector and block counts, the AXI4-Lite read data, the memory read data and
 the block-sum addend, for power (``doc/design_review.rst``, C2).
+
+Speed grades
+------------
+
+The block is specified at 137.5 MHz. Revision 2.2 signs off the same layout
+at a second grade of 150 MHz as well. The RTL is the same, so every
+latency in this document is counted in ``clk`` cycles and holds unchanged
+at either grade: 512 cycles a vector, S = max(L + 40, S_prev + 512), the
+trip latency and the memory clear. What changes with the grade is time per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``axi_clk``
+     - Vector rate at a 550-cycle spacing
+     - Spacing for 250 kS/s
+   * - 137.5 MHz
+     - 7.272 ns
+     - 14.544 ns
+     - 250 kS/s
+     - 550 cycles
+   * - 150 MHz
+     - 6.666 ns
+     - 13.332 ns
+     - 272.7 kS/s
+     - 600 cycles
+
+At 150 MHz the block takes a demodulator that sends a vector every 550
+cycles, which is 272.7 kS/s, with the register defaults (``MIN_SPACING``
+540, ``MAX_SPACING`` 560). A demodulator that keeps 250 kS/s sends a
+vector every 600 cycles at that clock, and the host must then program the
+spacing window round 600 cycles, since the defaults would raise the
+missed cause. Either spacing leaves the pipeline its 512 cycles.
+
+The locked testbench's ``FIGURE ksps`` converts its vector count at
+137.5 MHz whatever clock it runs, so it reads 250 at either grade. A
+grade's vector rate follows from the cycles between vectors and the grade's
+period: 550 cycles of 6.666 ns are 3.666 us, or 272.7 kS/s.

@@ -9,8 +9,11 @@ the test cases. The testbench drives the block through its ports only and
 compares every result, block sum, trip cause and trip time with the model or
 with the rules of the interface.
 
-The checkout holds revision 2.1 of the block, which reads ``ID`` as
+The checkout holds revision 2.2 of the block, which reads ``ID`` as
 0x5A4C0200 and refuses a start while any ``TRIP_CAUSE`` bit is latched.
+Revision 2.2 is revision 2.1's RTL placed and routed again for a 150 MHz
+speed grade beside the specification's 137.5 MHz (:doc:`specification`,
+section Speed grades).
 ``make test`` runs the model check, the check of the committed cases, the
 testbench with coverage and mutants through the sign-off command, and the
 fault bench.
@@ -42,6 +45,21 @@ memory's clock pin from its channel tree's root, which is now behind the
 capture registers' gate, so the memory missed accesses. 12 of the 24
 netlist runs failed (every final-netlist run) until the memory's branch was
 moved to the gate's free clock.
+
+Revision 2.2 changes no RTL, so the locked files are unchanged, and it is
+checked at both grades. Each grade has its own sign-off configuration
+(``signoff/sar_checker.toml`` with ``design.json``, and
+``signoff/sar_checker_150.toml`` with ``design_150.json``), and every
+simulation of a configuration runs at its clock. At each grade (run
+release-2.2):
+
+- the locked testbench, 12 of 12 runs on the RTL, and on the synthesized and
+  final netlists from four start states each (sign-off ``bench`` and
+  ``gatesim``), at 7.272 ns under the 137.5 MHz configuration and at
+  6.666 ns under the 150 MHz one;
+- mutants: 28 of 30 and 20 of 20 on the default draw, with the same two
+  survivors;
+- the netlists against the RTL (sign-off ``rtl`` and ``equiv``).
 
 Reference model
 ---------------
@@ -113,14 +131,17 @@ Testbench
 
 ``tb/sar_checker_tb.sv`` is the top ``sar_checker_tb``. It builds with
 Verilator 5 (``--binary --timing``) and runs in the team simulator. The
-clock period comes from ``+period_ns``, and ``axi_clk_en`` is high in every
-other cycle throughout, resets included. The demodulator beats, the AXI
-master's outputs and ``bs_ready`` change 1 ns after the rising edge, as
-registered outputs would. The AXI master acts on ``axi_clk`` edges only, and
-all transfers go through one master process. Once the slave has taken a
-write's address or data, the master drives that channel's address, data and
-strobe inverted until the response, as AXI allows. In test mode the bench
-can hold ``clk`` low, as a tester does while it pulses a reset.
+clock period comes from ``+period_ns``, which the sign-off command sets from
+the ``clk`` period of the configuration's design file: 7.272 ns from
+``design.json`` and 6.666 ns from ``design_150.json``. ``axi_clk_en`` is
+high in every other cycle throughout, resets included. The demodulator
+beats, the AXI master's outputs and ``bs_ready`` change 1 ns after the
+rising edge, as registered outputs would. The AXI master acts on ``axi_clk``
+edges only, and all transfers go through one master process. Once the slave
+has taken a write's address or data, the master drives that channel's
+address, data and strobe inverted until the response, as AXI allows. In test
+mode the bench can hold ``clk`` low, as a tester does while it pulses a
+reset.
 
 Monitors run in every test:
 
@@ -157,9 +178,9 @@ together in Verilator in run mutants-default (see Mutants).
    * - throughput
      - ``workload``
      - ``FIGURE ksps`` from the intervals of the streamed results, converted
-       at 137.5 MHz, and ``FIGURE vector_cycles`` from the start-to-start
-       interval of queued vectors
-     - 250.0 and 512
+       at 137.5 MHz whatever the period, and ``FIGURE vector_cycles`` from
+       the start-to-start interval of queued vectors
+     - 250.0 and 512 at both grades
    * - R11, R16
      - ``trip``
      - each limit equal to its result does not trip. With each limit one
@@ -451,14 +472,51 @@ no delays, through ``make own-checks``:
   later and that ``trip`` stays high throughout. The chain lengths come from
   ``scripts/scan_chains.py``, which walks each chain back from its output
   through the scan-data pins and fails on a flip-flop off every chain or a
-  scan enable that does not come from ``scan_en``. On the layout of
-  4c1d65a all eight chains are 438 flip-flops long and flush with no
-  mismatch. It failed on netlists with two scan connections exchanged, one
-  tied low, one left undriven, the AXI clock gate's test enable tied low,
-  and ``trip`` driven low.
+  scan enable that does not come from ``scan_en``. On the revision 2.2
+  layout the eight chains are 450 or 451 flip-flops long and flush with no
+  mismatch (run release-2.2). It failed on netlists with two scan
+  connections exchanged, one tied low, one left undriven, the AXI clock
+  gate's test enable tied low, and ``trip`` driven low.
 - ``tb/xprop/sar_checker_xprop_tb.sv`` (``xprop-check``) starts from X,
   applies both resets at their minimum length, and checks that no control
   output is unknown afterwards, on the RTL and on the netlist.
+
+Checks at both grades
+---------------------
+
+The throughput figure counts cycles, not time. ``test_workload`` sends its
+vectors 550 cycles apart and converts the measured interval at a fixed
+137.5 MHz, so ``FIGURE ksps`` reads 250.0 under either configuration and
+meets the limit of at least 250 in both. It shows that the block keeps up
+with vectors 550 cycles apart, and the 150 MHz grade's rate follows from its
+period (:doc:`specification`, section Speed grades).
+
+The project's own checks of the layout judge both grades on the one
+layout, which is built at 6.666 ns:
+
+- Stage fill at placement (``make stage-fill``) reads the placed report,
+  timed at the layout's 6.666 ns, at each grade's period, and bounds the
+  placed slack at 5% of that period (-0.333 ns and -0.364 ns).
+- Stage fill after routing judges each grade from its own functional mode
+  at the slow corner (``func_150_slow`` at 6.666 ns, ``func_slow`` at
+  7.272 ns) against the 55% floor. On run release-2.2 the judged stages
+  fill 77.8% to 89.7% at 6.666 ns and 71.3% to 82.2% at 7.272 ns.
+- Both stage checks now count the Hermitian unit's ``h_s1`` and ``h_s2``.
+  They were left out of the stage groups before, so ``h_s1`` on release
+  2.1 timed at 6.666 ns (97.3% and -0.103 ns) went unjudged. On run
+  release-2.2 ``h_s1`` fills 87.9% with +0.506 ns at 6.666 ns after routing.
+- The worst paths list the 150 MHz modes (``func_150``, ``capture_150``)
+  beside the 137.5 MHz ones.
+- The supply feed check (``make ir-feed GRADE=150`` or ``GRADE=137.5``)
+  fails when the workload exceeds the block's 1% share on a rail, and now
+  also when a default-activity run exceeds 3% on a rail. It was seen to
+  fail on a trial layout at 3.597% / 4.411%.
+
+CI runs, besides the bench and the fault bench, ``make
+grade-design-check``, which fails unless ``design_150.json`` is exactly
+``design.json`` with the 150 MHz clock (``scripts/grade_design.py``), and
+the lock and ``--early`` check of both configurations on the placed layout
+(``make early``).
 
 Mutants
 -------

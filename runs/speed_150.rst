@@ -230,7 +230,7 @@ The router and the repair can see timing again: the global route stays at
 0 overflow on its first and incremental routes with both. The repair at
 global route reads 112 failing endpoints on the router's estimate (WNS
 -0.310 ns) and resizes 3,272 cells, 3,119 of them up, most on paths that
-meet once extracted, so it adds 9,275 um2 and 0.27 mW against grt22-td for
+meet once extracted, so it adds 8,887 um2 and 0.27 mW against grt22-td for
 no sign-off slack. A negative setup margin at global route (grt22-margin,
 -0.3 ns, the estimate's known pessimism) still resized 2,587 cells and left
 2 tracks of overflow on the incremental route, and was dropped. The layout
