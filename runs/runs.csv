@@ -153,3 +153,7 @@ rails22-a3,2026-12-26,grt22-td-repair with the 14 corner stacks restored as glob
 signoff-2.2-pre,2026-12-26,files of 0681e6d to decefbd in build/flow (grt22-td-repair),GDS and sign-off at both grades,0.1579,0,0.0836,0 (every route of the stage),0,599970,,"make signoff: both configurations 30 checks PASS and record FAIL alone (cell_area_um2, power_mw, setup_slack_ns, excepted_endpoints against 2.1's rows); every own check PASS (clock 2.196 / 0.491 ns, spares 92 groups farthest 141.7 um, abstract 265 pins 629 shapes); 150 MHz 19.734 mW, 137.5 MHz 18.09 mW and setup +0.764 ns (43 min 50 s)"
 ir-feed-2.2-pre,2026-12-26,layout of signoff-2.2-pre,make ir-feed GRADE=150 and GRADE=137.5,,,,,,,,"150 MHz: workload 19.608 mW 0.593% / 0.320% (kit 0.114% / 0.095%), default 238.1 mW 2.612% / 2.691% (kit 1.682% / 2.049%); 137.5 MHz: workload 17.975 mW 0.544% / 0.293%, default 218.3 mW 2.395% / 2.467% (kit 1.542% / 1.878%); PASS both"
 rebuild-2.2,2026-12-26,files of decefbd to the release candidate from an empty build/flow and build/synth,GDS and views,,,,,,,,"make finish, make views, make release-digest: 18 of 18 digests equal signoff-2.2-pre's; written to eco/release_2.2.sha256"
+release-2.2,2026-12-26,474e81e (clone of depth 1),GDS and sign-off at both grades,0.1578,0,0.0836,0 (every route of the stage),0,599968,40755,"make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS for sar_checker_150 and sar_checker, 30 checks each, and every own check at both grades (38 min 10 s); --release: SIGNOFF PASS 31 checks faults 12/12 record 18/18 for each (9 min 32 s, 9 min 22 s); views-check PASS 18 of 18 files equal eco/release_2.2.sha256 (5 min 22 s); 150 MHz setup +0.158 ns, 19.734 mW; 137.5 MHz setup +0.764 ns, 18.090 mW; hold +0.084 ns; clock 2.196 / 0.491 ns; spares 92 groups farthest register 141.7 um; memory input hold 0.086 to 0.140 ns; 89 copies from placed timing"
+ir-feed-2.2,2026-12-26,layout of release-2.2 (its clone),make ir-feed GRADE=150 and GRADE=137.5,,,,,,,,"PASS both; 150 MHz: workload 19.608 mW 0.593% / 0.320%, default 238.1 mW 2.612% / 2.691% (kit 1.682% / 2.049%); 137.5 MHz: workload 17.975 mW 0.544% / 0.293%, default 218.3 mW 2.395% / 2.467% (kit 1.542% / 1.878%); equal to ir-feed-2.2-pre"
+power-table-2.2,2026-12-26,sign-off outputs of release-2.2,make power-table at both grades,,,,,,,,"PASS; 150 MHz 19.734 mW (clock 4.394, registers 6.298, combinational 6.122, memories 2.920); 137.5 MHz 18.090 mW (clock 4.028, registers 5.773, combinational 5.612, memories 2.676)"
+ci-a2dbf03,2026-12-26,"clone of a2dbf03, empty HOME",make test (.ci/run),,,,,,,,"CI_RC=0 in 3 min 56 s, with the early sign-off of both configurations"
