@@ -202,9 +202,10 @@ at 150 MHz, from ``make worst-paths``:
                0.086  memory input   u_mem_access.host_din[30]/Q -> u_wlim.u_macro/A_DIN[62]
                0.086  u_input        dm_fwd_q[6] -> u_input.beat_fwd_q[6]/D
 
-The Hermitian unit's first stage, revision 2.1's worst path, is at +0.291
-ns at 150 MHz after sizing. The stage fill on routed timing runs from 80%
-to 91% of 6.666 ns and from 74% to 83% of 7.272 ns.
+The Hermitian unit's first stage, revision 2.1's worst path, is at +0.506
+ns at 150 MHz after sizing. The stage fill on routed timing runs from
+77.8% to 89.7% of 6.666 ns (``b_s1`` the fullest) and from 71.3% to 82.2%
+of 7.272 ns.
 
 Power by group
 --------------

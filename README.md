@@ -57,7 +57,7 @@ checks in `scripts/`), or another run. Run records are in `runs/`
 | register copies from placed timing, with fanout before and after | 89 copies made from placed timing (slack bound 15% of 6.666 ns), every RTL copy placed on its loads (`3_place_copies_final.tsv`) | the same layout | release-2.2, own fanout; placed-copies |
 | read data captured with no logic before the register | 512 of 512 read-data nets are two-pin nets from the memory pin to its capture register | the same layout | release-2.2, counted on the final DEF |
 | hold at every memory data input at least 0.075 ns, fast corner | 0.086 ns (`u_wlim` `A_DIN[62]`) to 0.140 ns by memory; input setup 3.02 ns or more at 6.666 ns | the same hold | release-2.2, memory-inputs |
-| every arithmetic stage at least 55% of the period | 80% to 91% on routed timing, every stage's slack positive | 74% to 83% | release-2.2, own routed-stage-fill |
+| every arithmetic stage at least 55% of the period | 77.8% to 89.7% on routed timing, every stage's slack positive | 71.3% to 82.2% | release-2.2, own routed-stage-fill |
 | power on the workload at most 21.3 mW (the chip's budget) | 19.73 mW | 18.09 mW | release-2.2, sign-off `power`, `goals` |
 | static IR drop within 3% per rail | 0.113% fed over the straps; at the stated TopMetal2 feed 0.59% / 0.32% on the workload and 2.61% / 2.69% at the default activity | 0.104%; 0.54% / 0.29% and 2.40% / 2.47% | release-2.2, sign-off `ir`; ir-feed-2.2 |
 | 250 kS/s sustained | 272.7 kS/s at 550 cycles a vector (FIGURE ksps 250.0, counted at 137.5 MHz) | 250.0 kS/s (FIGURE ksps) | release-2.2, sign-off `bench` (workload) |
