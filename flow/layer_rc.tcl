@@ -4,7 +4,14 @@
 # values are nominal, so each of its settings is made for every corner with
 # that corner's factor on the capacitance.
 set ::capacitance_factors {slow 1.12 fast 0.88}
-set corners [lmap scene [sta::scenes] { $scene name }]
+
+# The layout tool's sta::scenes returns scene objects, plain OpenROAD's
+# returns their names.
+proc scene_name {scene} {
+  if {[catch {$scene name} name]} { return $scene }
+  return $name
+}
+set corners [lmap scene [sta::scenes] { scene_name $scene }]
 if {![llength $corners]} { source $::env(PLATFORM_DIR)/setRC.tcl }
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set settings [read $file]
@@ -45,7 +52,7 @@ foreach line $lef {
 # whose capacitance unit carries the corner's factor, as sign-off reads it.
 proc read_corner_parasitics {spef} {
   foreach scene [sta::scenes] {
-    set corner [$scene name]
+    set corner [scene_name $scene]
     set copy [file rootname $spef]_$corner.spef
     set source [open $spef]
     set target [open $copy w]
