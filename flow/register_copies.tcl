@@ -432,6 +432,9 @@ foreach inst $registers {
   dict set record [$inst getName] [copy_figures $inst]
   incr unbuffered [unbuffer [list $inst]]
   lassign [split_loads [movable_loads $inst] 2] near far
+
+  # Taking out the buffers can leave a single movable load, and no copy.
+  if {![llength $far]} continue
   if {[distance [inst_centre $inst] [loads_centroid $far]] < [distance [inst_centre $inst] [loads_centroid $near]]} {
     lassign [list $far $near] near far
   }
