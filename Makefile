@@ -10,16 +10,16 @@ include scripts/power.mk
 SIGNOFF_CONFIG = $(call grade_config,137.5)
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all test level-test bench early model-check cases-check grade-design grade-design-check fault-bench \
-  clear-bench signoff level-signoff clean
+.PHONY: all test level-test bench early model-check cases-check grade-design grade-design-check copies-check \
+  fault-bench clear-bench signoff level-signoff clean
 
 # HAND-OFF VIEWS
 all: views
 
 # CHECKS RUN ON EVERY LANDING
-# The model, the cases and the grades once; the bench, the fault bench and
-# the flow through placement for each level.
-test: model-check cases-check grade-design-check
+# The model, the cases, the grades and the copies of the top once; the bench,
+# the fault bench and the flow through placement for each level.
+test: model-check cases-check grade-design-check copies-check
 	$(foreach level,$(LEVELS),$(MAKE) level-test LEVEL=$(level) &&) true
 
 level-test: bench fault-bench $(if $(filter sar_checker_m6,$(LEVEL)),clear-bench) flow-ci early
@@ -114,6 +114,33 @@ grade-design:
 
 grade-design-check:
 	python3 scripts/grade_design.py $(GRADE_DESIGN) --period $(call grade_period,150) --check
+
+# THE DERIVATIVE'S COPIES OF THE TOP
+# Outside the parts listed in scripts/top_copies.csv, rtl/m6/sar_checker.sv
+# and rtl/m6/mem_access.sv must equal sar_checker's files. The check must
+# first fail on a copy of rtl/ with one line changed outside the parts, once
+# in a file of the derivative and once in one of sar_checker.
+COPIES_FAULT_DIR = build/copies_fault
+COPIES_FILE_derivative = rtl/m6/sar_checker.sv
+COPIES_EDIT_derivative = /\.din  *(bsum_din)/s/bsum_din/prod_data/
+COPIES_FILE_base = rtl/mem_access.sv
+COPIES_EDIT_base = s/prod0_read = prod_read\[0\]/prod0_read = prod_read[1]/
+
+define copies_fault
+mkdir -p $(COPIES_FAULT_DIR)/$(1) && cp -r rtl $(COPIES_FAULT_DIR)/$(1)
+sed -i '$(COPIES_EDIT_$(1))' $(COPIES_FAULT_DIR)/$(1)/$(COPIES_FILE_$(1))
+test "$$(diff $(COPIES_FILE_$(1)) $(COPIES_FAULT_DIR)/$(1)/$(COPIES_FILE_$(1)) | grep -c '^[<>]')" = 2
+! python3 scripts/check_top_copies.py --root $(COPIES_FAULT_DIR)/$(1) > $(COPIES_FAULT_DIR)/$(1).log
+cat $(COPIES_FAULT_DIR)/$(1).log
+grep -q "differ outside the listed parts" $(COPIES_FAULT_DIR)/$(1).log
+test "$$(grep -c '^  [-+] ' $(COPIES_FAULT_DIR)/$(1).log)" = 2
+endef
+
+copies-check:
+	rm -rf $(COPIES_FAULT_DIR)
+	$(call copies_fault,derivative)
+	$(call copies_fault,base)
+	python3 scripts/check_top_copies.py
 
 # The reference model checks its own ranges, and the committed cases must be
 # exactly what the generator writes today.

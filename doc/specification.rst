@@ -744,3 +744,135 @@ give a core of 1618.56 x 1156.68 um and a die of 1640.64 x 1171.80 um
 (1.9225 mm2). Its pins keep the edges of requirement 10 but are placed anew
 by interface, so the derivative's layout is not a drop-in for that of
 ``sar_checker``.
+
+Copied RTL files
+~~~~~~~~~~~~~~~~
+
+``rtl/m6/sar_checker.sv`` and ``rtl/m6/mem_access.sv`` are copies of
+``rtl/sar_checker.sv`` and ``rtl/mem_access.sv`` in which only the
+coefficient memories and the paths to them differ. ``rtl/m6/sram_512x64.sv``
+is a copy of ``rtl/sram_256x64.sv`` that differs in its title, module name,
+address width and macro. The parts that differ
+are listed below in file order, under their names in
+``scripts/top_copies.csv``. That listing finds each part in both files by
+anchor lines, not by line numbers, and gives the reason for it. Every line
+outside the parts must stay equal in both copies, so a later change there
+is made in both. A change that has to differ goes into a part, and the
+listing and this table are updated with its reason.
+
+``make copies-check``, which ``make test`` runs, cuts the parts out of each
+pair and fails on any other difference, printing the differing lines. It
+also fails when a file is missing, when an anchor is missing or matches
+more than once, when a part is empty, when two parts overlap, and when a
+listed part has become equal in both files, since the listing would then
+hide lines that must be compared. The lines outside the parts are compared
+as one sequence, so a part's place within it is not checked.
+
+.. list-table:: ``rtl/m6/sar_checker.sv`` against ``rtl/sar_checker.sv``
+   :header-rows: 1
+   :widths: 18 24 24 34
+
+   * - Part
+     - ``sar_checker``
+     - Derivative
+     - Reason
+   * - title
+     - first line names the block
+     - names the 512x64 memory of each channel as well
+     - both files hold the module ``sar_checker`` (:doc:`design_review`, D6)
+   * - sequencer select nets
+     - ``eig_select`` and ``mat_select`` declared
+     - a comment that they have no load
+     - the sequencer is that of ``sar_checker``, and with one macro for
+       each channel its matrix and eigenvector selects have no load
+       (section Memories of the derivative, :doc:`design_review`, C3)
+   * - sequencer select ports
+     - ``eig_select`` and ``mat_select`` connected
+     - left open
+     - as for the select nets
+   * - memory nets
+     - five mask copies, ports of ``u_mat_a0``, ``u_mat_a1``,
+       ``u_eig_b0`` and ``u_eig_b1``
+     - three mask copies, ports of ``u_mat_a`` and ``u_eig_b`` with 9-bit
+       addresses
+     - two 512x64 macros in place of four 256x64 (section Memories of the
+       derivative, :doc:`design_review`, C3 and D1)
+   * - mem_access select ports
+     - ``herm_buffer``, ``mat_select``, ``eig_select``
+     - ``herm_buffer``
+     - the selects no longer enter ``mem_access``. The ``herm_buffer``
+       line is the part's anchor in both files.
+   * - mem_access macro ports
+     - ports of four coefficient macros
+     - ports of two
+     - as for the memory nets
+   * - coefficient macros
+     - four ``sram_256x64``
+     - ``u_mat_a`` and ``u_eig_b``, each ``sram_512x64``
+     - as for the memory nets
+   * - u_wlim mask
+     - ``host_write_half[4]``
+     - ``host_write_half[2]``
+     - the host-loaded macros are numbered 0 ``u_mat_a``, 1 ``u_eig_b``,
+       2 ``u_wlim``
+
+.. list-table:: ``rtl/m6/mem_access.sv`` against ``rtl/mem_access.sv``
+   :header-rows: 1
+   :widths: 18 24 24 34
+
+   * - Part
+     - ``sar_checker``
+     - Derivative
+     - Reason
+   * - target numbering
+     - comment: targets 0 to 4 are five macros
+     - comment: targets 0 and 1 are ``u_mat_a``, 2 and 3 ``u_eig_b``
+     - the host windows are unchanged (section Memories of the derivative)
+   * - core read comment
+     - none
+     - ``mat_read`` bits named by half of the points
+     - the read enable of points 16 to 31 becomes the top address bit
+       (section Memories of the derivative)
+   * - select inputs
+     - ``mat_select``, ``eig_select``, ``prod_select``
+     - ``prod_select``
+     - as for the sequencer select nets (:doc:`design_review`, C3)
+   * - host write comment
+     - five host-loaded macros
+     - three
+     - one macro for each channel (:doc:`design_review`, C3)
+   * - mask output
+     - five mask copies
+     - three
+     - as for the host write comment
+   * - macro ports
+     - four coefficient macros with 8-bit addresses
+     - two with 9-bit addresses
+     - :doc:`design_review`, C3 and D1
+   * - clear and host control
+     - clear of 256 words, five one-hot targets, 8-bit host address
+     - clear of 512 words, three targets from ``mem_target[2:1]``, host
+       address ``{mem_target[0], mem_word}``
+     - section Memory clear of the derivative and section Memories of the
+       derivative (host windows), :doc:`design_review`, D4
+   * - mask copies, mask copy reset loop, mask copy load loop, mask
+       output loop
+     - five copies
+     - three
+     - one mask copy for each host-loaded macro
+   * - target register, target load, host read select
+     - 3-bit target, four coefficient words to choose from
+     - 2-bit target from ``mem_target[2:1]``, two words
+     - as for the clear and host control
+   * - macro port multiplexers
+     - core address ``mat_addr`` or ``eig_addr`` for each of four macros
+     - 9-bit core address ``{mat_read[1], mat_addr}`` and likewise for
+       ``eig_addr``, one macro for each channel
+     - each channel reads its macro at {p, s} (section Memories of the
+       derivative)
+   * - channel words
+     - read-select multiplexer for each byte
+     - capture register ANDed with a registered read flag, copied for each
+       byte
+     - section Memories of the derivative (the flags), :doc:`design_review`,
+       C3 and D3 (the read multiplexers removed)
