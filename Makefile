@@ -6,6 +6,7 @@ include Makefile.flow
 include scripts/checks.mk
 include scripts/ir_feed.mk
 include scripts/power.mk
+include scripts/grt_correlation.mk
 
 SIGNOFF_CONFIG = $(call grade_config,137.5)
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def

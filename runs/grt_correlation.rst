@@ -29,6 +29,25 @@ Endpoints are paired by name. The difference below is extracted slack less
 estimated slack, so a positive figure means the estimate is pessimistic.
 Only the 8,020 endpoints of ``clk`` are counted.
 
+``make grt-correlation GRADE=150`` repeats both sessions and the pairing
+(``scripts/grt_correlation.tcl``, ``scripts/grt_correlation.py``) and writes
+them to ``build/own_checks/grt_correlation``. ``GLOBAL_ROUTE_FITTED_RC=1``
+takes the fitted values for the estimate, and ``LEVEL=sar_checker_m6`` the
+derivative. Slacks are rounded to the picosecond before they are paired.
+The target fails where a loaded driver has no parasitics (the derivative's
+SPEF on release 2.2's layout left 32,285 drivers partly annotated), on a
+line of either table that it does not understand, and where an endpoint
+stands in one table only.
+On release 2.2's layout (run grt-correlation-2.2) it gives every slack,
+difference and statistic of this record to the picosecond, the worst
+endpoints of both columns included. The bins differ by up to six endpoints
+(5,157, 1,369 and 783 against 5,163, 1,367 and 779 before, and 365 and 365
+against 370 and 360 with fitted values), which is fewer than the endpoints
+within a picosecond of those edges (31 at +0.1 ns and 9 at +0.3 ns before,
+12 at each of -0.1 ns and +0.1 ns with fitted values). In the functional
+mode the estimate's TNS is -2.940 ns, against -2.944 ns with the stage's
+own constraints, which leave ``scan_en`` free.
+
 Layer values at global route
 ----------------------------
 
@@ -547,4 +566,14 @@ after; the repair that the pessimistic estimate drove cost 5,940 um2 and
 0.14 mW for 0.002 ns of sign-off slack. Both trials have the placement
 density of 0.60 and were built before the derivative's word flags and
 memory leads; the release's own figures are in ``runs/release_3.0.rst``.
+
+On the released derivative (run grt-correlation-m6-3.0, functional mode at
+7.272 ns) the estimate with fitted values reads +0.132 ns, as the stage's
+report does, against +0.120 ns extracted. The difference over 7,444
+endpoints has a mean of +0.018 ns, a median of +0.006 ns and a stdev of
+0.056 ns, and the 30 worst endpoints by extraction (the 512x64 memory's
+read path into ``u_mat_a.dout_q``) are estimated 0.008 ns to 0.017 ns
+optimistic. The 85 endpoints estimated more than 0.1 ns optimistic have at
+least 2.14 ns of extracted slack. With the platform's values on the same
+routes the estimate reads -0.362 ns (60 endpoints failing).
 
