@@ -185,3 +185,6 @@ ir-feed-3.0,2026-12-27,layout of release-3.0 (its clone),make ir-feed LEVEL=sar_
 power-table-3.0,2026-12-27,sign-off outputs of release-3.0,make power-table for the derivative and sar_checker,,,,,,,,"PASS; derivative 20.090 mW (clock 4.148, registers 5.707, combinational 5.222, memories 5.013: each 512x64 2.128 mW at 59.7 M reads a second); sar_checker 137.5 MHz 18.090 mW as in release 2.2"
 record150-3.0,2026-12-27,build of release-3.0 (its clone),signoff run signoff/sar_checker_150.toml --record,0.1578,0,0.0836,,0,599968,40755,"SIGNOFF PASS, 30 checks, rows of runs/signoff.csv unchanged (16 min 11 s); a first attempt beside make views-check read a GDS being rewritten and failed LVS on it; layout equal to eco/release_2.2.sha256 in 18 of 18 files"
 ci-a2032bb,2026-12-27,"clone of a2032bb, empty HOME",make test (.ci/run),,,,,,,,"CI_RC=0 in 7 min 44 s, both levels"
+power-default-3.0,2026-12-27,layouts of release-3.0 (both levels) and m6-trial-c as built,make power-default and held-pin runs,,,,,,,,"PASS 4 of 4, each total within 0.0005% of its drop run: derivative 126.917 mW, m6-trial-c 220.817, sar_checker 218.258 (137.5 MHz) and 238.098 (150 MHz); channel B 109.3 to 25.3 mW of the 93.9 mW fall; flags held at 1: 135.5 mW; test inputs held at 0: 49.2, 51.8 and 70.8 mW (runs/power_default_activity.rst)"
+grt-correlation-2.2,2026-12-27,"release 2.2's layout and 150 MHz extraction from the build of release-3.0, working tree on 03e231e",make grt-correlation GRADE=150 (and GLOBAL_ROUTE_FITTED_RC=1),,,,,,,,"estimate -0.310 ns (21 failing) against +0.393 ns extracted over 8020 clk endpoints; difference mean +0.134, median +0.053, stdev 0.188, 5% -0.024, 95% +0.574 ns; bins 15/88/5157/1369/783/522/86; fitted values on the same routes +0.291 ns, bins 162/365/7128/365/0/0/0"
+grt-correlation-m6-3.0,2026-12-27,"the derivative's layout and extraction from the build of release-3.0, working tree on 03e231e",make grt-correlation LEVEL=sar_checker_m6 (and GLOBAL_ROUTE_FITTED_RC=0),,,,,,,,"fitted values: estimate +0.132 ns against +0.120 ns extracted over 7444 clk endpoints; difference mean +0.018, median +0.006, stdev 0.056, 5% -0.044, 95% +0.137 ns; bins 0/85/6674/670/15/0/0; platform values on the same routes -0.362 ns (60 failing), mean +0.159"

@@ -68,10 +68,19 @@ if {$spef ne ""} {
 # memory Liberty times read data from the clock edge, and the timer then
 # sets aside the file's activity on the read data and on the capture
 # registers' D pins (about 0.25% less power than the sign-off).
+# POWER_DEFAULT_ACTIVITY=1 lets the file be left out: the inputs then take
+# the timer's default activity, which propagates through the logic as in the
+# drop analysis without a workload. A file given with it is sourced as it
+# stands, to hold a few pins at an activity of its own.
 namespace eval ::so {}
-source [setting POWER_ACTIVITY]
-if {![array exists ::so::activity] || [array size ::so::activity] == 0} {
-  utl::error FLW 992 "No activity in $::env(POWER_ACTIVITY)."
+set default_activity [expr {[optional POWER_DEFAULT_ACTIVITY] eq "1"}]
+if {$default_activity} {
+  if {[optional POWER_ACTIVITY] ne ""} { source $::env(POWER_ACTIVITY) }
+} else {
+  source [setting POWER_ACTIVITY]
+  if {![array exists ::so::activity] || [array size ::so::activity] == 0} {
+    utl::error FLW 992 "No activity in $::env(POWER_ACTIVITY)."
+  }
 }
 
 # INSTANCES
@@ -96,6 +105,20 @@ foreach instance [sta::network_leaf_instances] {
 }
 close $table
 close $missing
+
+# PROPAGATED ACTIVITY
+# Written in the workload file's form, in transitions a second, so that the
+# breakdown reads the default activity as it reads a workload.
+if {$default_activity} {
+  set stream [open $out_dir/activity.tcl w]
+  foreach object [concat [get_ports *] [get_pins -hierarchical *]] {
+    if {[get_property $object direction] ni {input output bidirect}} continue
+    lassign [get_property $object activity] density duty
+    set name [string map {\\ {} / . [ \\[ ] \\] $ \\$} [get_full_name $object]]
+    puts $stream "set \"::so::activity($name)\" {$density $duty}"
+  }
+  close $stream
+}
 
 # SUMMARY
 # The groups come from the timer's own power report, in watts. Its clock

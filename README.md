@@ -332,7 +332,11 @@ netlist; `make eco-masks` lists the layers that it moved. The layout targets
 (`make place`, `make finish`, `make ir-feed`, `make placed-copies`) work on
 `build/flow`. `make power-table` splits the sign-off's power by group, unit,
 register bank and memory, and `make power-stage POWER_STAGE=...` estimates
-it at a layout stage before routing.
+it at a layout stage before routing. `make power-default` gives the same
+tables at the default activity of the drop analysis and checks their total
+against that run's (`runs/power_default_activity.rst`). `make grt-correlation GRADE=150` pairs
+the global-route estimate's slack at every clk endpoint with the sign-off's
+extraction (`runs/grt_correlation.rst`).
 
 The project needs the `signoff` command (sign-off of the level, configured
 in `signoff/`), OpenROAD-flow-scripts with the ihp-sg13g2 platform, the IHP
