@@ -483,6 +483,79 @@ no delays, through ``make own-checks``:
   applies both resets at their minimum length, and checks that no control
   output is unknown afterwards, on the RTL and on the netlist.
 
+Rail via stacks
+---------------
+
+Each Metal1 rail joins every TopMetal1 strap of its net that crosses it
+through a via stack up to the strap, ``LEVEL_RAIL_VIA_COLUMNS`` cuts wide
+(two on the derivative, three on ``sar_checker``). ``make
+rail-stacks-check`` (``scripts/check_rail_stacks.py``) reads the supply
+wiring of the final DEF, finds every such crossing and counts the stacks
+there, with the cut columns of each of their five vias. It passes only if
+every crossing has a full stack of that width. A DEF that it cannot read, a
+grid without rails or straps, or a grid without crossings fails it. It is
+one of the own checks of every level.
+
+The scheme leaves no crossing bare. The rows, and so the rails, stop short
+of every macro and its halo, so a strap over a macro crosses no rail there.
+The grid generator draws a rail that ends under a strap on to the strap's
+far edge and puts a full stack there, as a trial grid on the derivative's
+floorplan with two straps added over rail ends showed. The straps added
+over column macros take stacks like the regular ones.
+
+The check read the layouts of run release-3.0, whose final DEFs equal those
+of ``eco/release_2.2.sha256`` and ``eco/release_3.0_m6.sha256``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 20 12 12 12
+
+   * - Layout
+     - Cuts
+     - Crossings (VDD / VSS)
+     - Stacks
+     - Missing
+     - Result
+   * - derivative, placed and final
+     - 2
+     - 4,653 / 4,664
+     - 9,317
+     - 0
+     - PASS
+   * - derivative final, one stack removed
+     - 2
+     - 4,653 / 4,664
+     - 9,316
+     - 1
+     - FAIL
+   * - ``sar_checker`` 2.2, floorplan
+     - 3
+     - 4,854 / 4,859
+     - 9,315
+     - 398
+     - FAIL
+   * - ``sar_checker`` 2.2, placed and final
+     - 3
+     - 4,854 / 4,859
+     - 8,687
+     - 1,026
+     - FAIL
+
+The stack removed from the copy (``tests/faults/remove_rail_stack.py``,
+the stack nearest the middle of the die) was named by the check at
+(824.840, 585.900). The stacks missing on ``sar_checker`` are those that
+revision 2.2 removes on purpose (``flow/rail_stacks.tcl`` and
+``flow/operand_stacks.tcl``). The flow's logs of that build print 398
+removed at the floorplan and 628 more after global placement, which agrees
+exactly with the counts above. The own checks of ``sar_checker`` therefore
+fail on this check until its rails keep every stack.
+
+``make rail-stacks-placed-check`` runs the check on the placed DEF in a few
+seconds. It first removes the stack nearest the middle of the die from a
+copy and requires the check to fail with exactly that place missing, then
+requires a pass on the placed DEF itself. It is not part of ``flow-ci``
+while ``sar_checker`` thins its stacks.
+
 Checks at both grades
 ---------------------
 
@@ -518,7 +591,17 @@ CI runs, besides the bench and the fault bench, ``make
 grade-design-check``, which fails unless ``design_150.json`` is exactly
 ``design.json`` with the 150 MHz clock (``scripts/grade_design.py``), and
 the lock and ``--early`` check of both configurations on the placed layout
-(``make early``).
+(``make early``). ``make copies-check`` (``scripts/check_top_copies.py``)
+compares the derivative's copies of the top and of ``mem_access`` with
+those of ``sar_checker`` outside the parts listed in
+``scripts/top_copies.csv`` (:doc:`specification`, section Copied RTL
+files). On every run it must first fail on a copy of ``rtl/`` with one
+line changed outside the parts, the ``u_bsum`` data input in
+``rtl/m6/sar_checker.sv`` and ``prod0_read`` in ``rtl/mem_access.sv``,
+naming exactly that line. It was also seen to fail on a comment line added
+to ``rtl/sar_checker.sv`` alone, on a renamed anchor line, a doubled
+anchor, a deleted file and a part made equal in both files, and to pass on
+a line changed inside a part and on a line added to both copies.
 
 Mutants
 -------

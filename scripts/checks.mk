@@ -7,12 +7,13 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: memory-pins-check
 .PHONY: own-checks clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check spare-check spare-reach spares-count worst-paths view-files-check abstract-check
+  topmetal2-check spare-check spare-reach spares-count worst-paths view-files-check abstract-check \
+  rail-stacks-check rail-stacks-placed-check
 
 # Run with -k, so that every check reports, and with at most -j4, since each
 # timing session takes two threads.
 own-checks: clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check spare-check spare-reach spares-count abstract-check $(LEVEL_EXTRA_CHECKS)
+  topmetal2-check spare-check spare-reach spares-count abstract-check rail-stacks-check $(LEVEL_EXTRA_CHECKS)
 
 # ROUTED TIMING
 # One session for each mode and corner, as the sign-off command times them.
@@ -161,6 +162,31 @@ spares-count:
 topmetal2-check:
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --self-test $(OWN_CHECKS)/topmetal2
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
+
+# RAIL VIA STACKS
+# Every crossing of a Metal1 rail with a TopMetal1 strap of its net must
+# carry a stack up to the strap, LEVEL_RAIL_VIA_COLUMNS cuts wide.
+RAIL_STACK_ARGS = --columns $(LEVEL_RAIL_VIA_COLUMNS) --lef $(FLOW_LEFS)
+RAIL_STACK_FAULT = $(OWN_CHECKS)/rail_stacks/3_place_one_removed.def
+
+rail-stacks-check:
+	python3 scripts/check_rail_stacks.py $(FINAL_RESULTS)/6_final.def $(RAIL_STACK_ARGS)
+
+# The placed layout, for CI. The check must first fail on a copy with the
+# stack nearest the middle of the die removed, and name exactly that place.
+rail-stacks-placed-check:
+	mkdir -p $(OWN_CHECKS)/rail_stacks
+	cp $(FLOW_RESULTS)/3_place.def $(RAIL_STACK_FAULT)
+	python3 tests/faults/remove_rail_stack.py $(RAIL_STACK_FAULT) > $(OWN_CHECKS)/rail_stacks/removed.txt
+	cat $(OWN_CHECKS)/rail_stacks/removed.txt
+	! python3 scripts/check_rail_stacks.py $(RAIL_STACK_FAULT) $(RAIL_STACK_ARGS) > $(OWN_CHECKS)/rail_stacks/fault.log
+	rm $(RAIL_STACK_FAULT)
+	sed -n 's/^removed the stack at \(([^)]*)\) on \(\S*\):.*/\2 missing 1: \1/p' $(OWN_CHECKS)/rail_stacks/removed.txt \
+	  > $(OWN_CHECKS)/rail_stacks/expected.txt
+	test -s $(OWN_CHECKS)/rail_stacks/expected.txt
+	grep -xFf $(OWN_CHECKS)/rail_stacks/expected.txt $(OWN_CHECKS)/rail_stacks/fault.log
+	grep -x "FAIL 1 of [0-9]* crossings have no full stack" $(OWN_CHECKS)/rail_stacks/fault.log
+	python3 scripts/check_rail_stacks.py $(FLOW_RESULTS)/3_place.def $(RAIL_STACK_ARGS)
 
 # MEMORY PINS
 # Hold at every memory input at the fast corner at least 0.075 ns, and each
