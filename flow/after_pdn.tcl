@@ -3,5 +3,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 # derivative keeps every stack (RAIL_STACKS = all).
 if {![info exists ::env(RAIL_STACKS)] || $::env(RAIL_STACKS) eq "thinned"} {
   source [file join $flow_dir rail_stacks.tcl]
+} elseif {$::env(MACRO_ROWS) eq "stacks"} {
+  source [file join $flow_dir strap_keepouts.tcl]
 }
 source [file join $flow_dir supply_check.tcl]

@@ -1,7 +1,9 @@
 # LEVEL sar_checker
-# The released block (revision 2.2): four 256x64 and four 64x64 memories, in
+# The released block (revision 2.3): four 256x64 and four 64x64 memories, in
 # release 2.0's outline with its fixed pins, built at the 150 MHz grade's
-# period and signed off at 150 and 137.5 MHz.
+# period and signed off at 150 and 137.5 MHz. Every rail via stack is kept,
+# two cuts wide, and the global route's estimate takes the fitted wire
+# values.
 
 # PROJECT
 LEVEL_DESIGN = design.json
@@ -13,7 +15,7 @@ LEVEL_GRADES = 150 137.5
 LEVEL_VIEW = sar_checker
 LEVEL_CONFIG = signoff/sar_checker
 LEVEL_SUFFIX =
-LEVEL_DIGEST = eco/release_2.2.sha256
+LEVEL_DIGEST = eco/release_2.3.sha256
 LEVEL_ABSTRACT = eco/abstract_2.0.txt
 LEVEL_OWN_CHECKS = build/own_checks
 
@@ -23,15 +25,14 @@ LEVEL_DIE_AREA = 0 0 1709.76 1220.94
 LEVEL_CORE_AREA = 10.08 7.56 1699.68 1213.38
 LEVEL_PIN_FILE = pin_positions.txt
 LEVEL_MACRO_ROWS = stacks
-LEVEL_RAIL_STACKS = thinned
-LEVEL_GLOBAL_ROUTE_FITTED_RC = 0
+LEVEL_RAIL_STACKS = all
+LEVEL_GLOBAL_ROUTE_FITTED_RC = 1
 LEVEL_MEMORY_COUNT = 8
-LEVEL_EXTRA_CHECKS =
+LEVEL_EXTRA_CHECKS = memory-pins-check
 LEVEL_COPY_REASONS = scripts/copy_reasons.csv
 LEVEL_DISTANCE_REASONS = scripts/copy_distance_reasons.csv
 LEVEL_MEMORY_LEAD_MIN =
-LEVEL_PLACE_DENSITY = 0.60
-LEVEL_RAIL_VIA_COLUMNS = 3
-# sar_checker keeps the model writer's default: its released views stay as
-# they are.
-LEVEL_VIEW_SETTINGS =
+LEVEL_PLACE_DENSITY = 0.52
+LEVEL_RAIL_VIA_COLUMNS = 2
+# Timing views with each gate input timed on its own.
+LEVEL_VIEW_SETTINGS = tools/timing_view.tcl
