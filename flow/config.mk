@@ -110,6 +110,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export GLOBAL_ROUTE_FITTED_RC = $(LEVEL_GLOBAL_ROUTE_FITTED_RC)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+# GLOBAL_ROUTE_RECOVER_POWER (percent of paths) has that hook size cells down
+# after the stage's repairs, keeping GLOBAL_ROUTE_RECOVER_MARGIN (ns) of setup
+# slack (sar_checker; unset for the derivative).
+export GLOBAL_ROUTE_RECOVER_POWER = $(LEVEL_GLOBAL_ROUTE_RECOVER_POWER)
+export GLOBAL_ROUTE_RECOVER_MARGIN = $(LEVEL_GLOBAL_ROUTE_RECOVER_MARGIN)
 # Hold is repaired once more on the extracted layout, to the same margin.
 # The stock flow drops HOLD_SLACK_MARGIN before detailed routing.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl

@@ -1,3 +1,16 @@
+# POWER RECOVERY
+# With GLOBAL_ROUTE_RECOVER_POWER set, cells on paths with slack to spare are
+# sized down on the stage's estimate, which takes the fitted wire values, as
+# long as GLOBAL_ROUTE_RECOVER_MARGIN of setup slack stays. The first route
+# is over by then, and the resized cells are routed again incrementally.
+if {[info exists ::env(GLOBAL_ROUTE_RECOVER_POWER)] && $::env(GLOBAL_ROUTE_RECOVER_POWER) ne ""} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -recover_power $::env(GLOBAL_ROUTE_RECOVER_POWER) -setup_margin $::env(GLOBAL_ROUTE_RECOVER_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+}
+
 # SLEW AFTER HOLD REPAIR
 # Hold repair is the stage's last change, and the routes of its buffers are
 # not checked for slew again. One such buffer (sg13g2_buf_1) was routed

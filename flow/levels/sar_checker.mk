@@ -34,5 +34,7 @@ LEVEL_DISTANCE_REASONS = scripts/copy_distance_reasons.csv
 LEVEL_MEMORY_LEAD_MIN =
 LEVEL_PLACE_DENSITY = 0.52
 LEVEL_RAIL_VIA_COLUMNS = 2
+LEVEL_GLOBAL_ROUTE_RECOVER_POWER = 100
+LEVEL_GLOBAL_ROUTE_RECOVER_MARGIN = 0.1
 # Timing views with each gate input timed on its own.
 LEVEL_VIEW_SETTINGS = tools/timing_view.tcl

@@ -34,5 +34,7 @@ LEVEL_DISTANCE_REASONS = scripts/copy_distance_reasons_m6.csv
 LEVEL_MEMORY_LEAD_MIN = 0.25
 LEVEL_PLACE_DENSITY = 0.50
 LEVEL_RAIL_VIA_COLUMNS = 2
+LEVEL_GLOBAL_ROUTE_RECOVER_POWER =
+LEVEL_GLOBAL_ROUTE_RECOVER_MARGIN =
 # Timing views with each gate input timed on its own.
 LEVEL_VIEW_SETTINGS = tools/timing_view.tcl
