@@ -10,8 +10,14 @@
 # $RELEASE_CACHE/runs/NAME.pgid until it ends.
 set -u
 
-# The run leads a process group of its own, so that a later run can find it.
-if [ "$(ps -o pgid= $$ | tr -d ' ')" != "$$" ]; then exec setsid "$0" "$@"; fi
+# The run reads a copy of this script, which a later checkout cannot change
+# under it, and leads a process group of its own, so that a later run can
+# find it.
+if [ -z "${RELEASE_RUN_COPY:-}" ]; then
+  copy=$(mktemp)
+  cp "$0" "$copy"
+  RELEASE_RUN_COPY=$copy exec setsid bash "$copy" "$@"
+fi
 
 COMMIT=$1
 NAME=$2
@@ -50,7 +56,7 @@ mkdir -p "$RELEASE_ROOT" "$BUILD" "$LOGS"
 home=$(mktemp -d)
 pgid=$(ps -o pgid= $$ | tr -d ' ')
 echo "$pgid" > "$RUNS/$NAME.pgid"
-trap 'rm -f "$RUNS/$NAME.pgid"' EXIT
+trap 'rm -f "$RUNS/$NAME.pgid" "$RELEASE_RUN_COPY"' EXIT
 
 git init -q "$CLONE"
 git -C "$CLONE" fetch -q --depth 1 "$REPOSITORY" "$COMMIT"
