@@ -28,7 +28,9 @@ came with the 150 MHz speed grade, from the timing reading of revision 2.1
 at 6.666 ns (runs/speed_150.rst) and a reading of release 2.1's landed
 files, and their status is that of revision 2.2. Rows D1 to D7 came from
 the review of the six-memory derivative's plan (change C3) and stand in
-section Six-memory derivative.
+section Six-memory derivative. Rows R54 to R63 came with revision 2.3, from
+a reading of release 3.0's landed files and from the trials of revision
+2.3, and their status is that of revision 2.3 (run rebuild-2.3).
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +631,113 @@ section Six-memory derivative.
        (Resets) keeps the explanation of R45.
      - sign-off ``slack`` of ``signoff/sar_checker_150.toml`` (capture mode)
      - the worst path of the 150 MHz grade, met (run release-2.2)
+   * - R54
+     - The global-route estimate of revision 2.2 read about 0.6 ns below the
+       sign-off's extraction, so the repair at global route sized up 3,272
+       cells for no sign-off slack (8,900 um2, 0.27 mW).
+     - minor
+     - Revision 2.3 gives the estimate the fitted wire values
+       (``flow/global_route_rc.tcl``). Its estimate reads +0.030 ns
+       against +0.176 ns extracted at 150 MHz, and the repair finds no
+       setup to repair. A run without it (r23-norepair) signed off at
+       150 MHz with 0.05 ns less setup slack for 2,100 um2 less cell area
+       and the same power, so the repair is kept
+       (runs/grt_correlation.rst).
+     - ``make grt-correlation GRADE=150``, the flow's ``5_1_grt.log``
+     - met in revision 2.3 (run rebuild-2.3)
+   * - R55
+     - Revision 2.2 left 1,026 rail via stacks bare, so the drop at the
+       stated feed at the default activity met 3% by about 0.3%.
+     - serious
+     - Every stack is kept, two cuts wide. The drop at the default activity
+       reads 1.624% / 0.959% (revision 2.2: 2.612% / 2.691%) at 150 MHz.
+     - ``make rail-stacks-check`` (own check, and on the placed layout in
+       CI, each seen to fail with one stack removed), ``make ir-feed``
+     - met in revision 2.3 (run rebuild-2.3)
+   * - R56
+     - With every stack kept the nets of the middle gap, which turn east or
+       west in the band's top rows and at the channel mouths, overflowed
+       global routing under the first strap pairs beside the gap by 1 to 35
+       tracks.
+     - serious
+     - The funnel below each north gap is twelve rows deep and 40 um wider
+       on each side, past the first pair; the channel rows below the
+       capture rows end past the first pair at the gap; no cell stands under
+       the first two pairs at the mouths and below the inner stacks'
+       corners; placement density 0.52. Every route of the stage is at 0,
+       with about one track of margin (runs/global_route_overflow.rst,
+       Revision 2.3).
+     - the flow's ``5_1_grt.log``, ``make route-margin``
+     - met in revision 2.3 (run rebuild-2.3); margin recorded
+   * - R57
+     - The looser placement costs cell area: 593,220 um2 on r23-X, over the
+       goal of 592,000.
+     - minor
+     - After the stage's repairs the global-route stage sizes cells down on
+       paths with slack to spare, keeping 0.1 ns of setup slack on the
+       fitted estimate (``GLOBAL_ROUTE_RECOVER_POWER``): 587,319 um2.
+     - cell area in the flow's ``6_report.log``, sign-off ``slack`` and
+       ``power``
+     - met in revision 2.3 (run rebuild-2.3)
+   * - R58
+     - Revision 2.2's Liberty views time two inputs of a gate that one port
+       reaches as switching together, a few ps pessimistic in 11 or 12 hold
+       tables at each corner.
+     - minor
+     - The views are written with each input timed on its own
+       (``tools/timing_view.tcl``), as the derivative's are.
+     - ``make views-check`` at every corner
+     - met in revision 2.3 (run rebuild-2.3)
+   * - R59
+     - ``flow/layer_rc.tcl`` stopped under plain OpenROAD, whose
+       ``sta::scenes`` returns names where the layout tool returns scene
+       objects.
+     - minor
+     - The file takes either. ``report_layer_rc`` reads the same values at
+       both corners under both.
+     - by hand (commit 4ae19b1)
+     - fixed
+   * - R60
+     - The release run of 3.0 exited non-zero: a sign-off process of a
+       stopped earlier run still wrote into its folder.
+     - minor
+     - ``scripts/release_run.sh`` runs each release in its own process
+       group, refuses to start while a recorded group or any sign-off run is
+       alive, and takes a new clone and an empty build folder; the README
+       gives the procedure. The script reads a copy of itself, since a
+       checkout that changed it under the candidate run rebuild-2.3 stopped
+       that run after its first step.
+     - the release run (``runs/release_2.3.rst``)
+     - in place for release 2.3
+   * - R61
+     - The derivative's top and ``mem_access`` are copies of
+       ``sar_checker``'s, so a change to one must be made in both.
+     - minor
+     - :doc:`specification` (Copied RTL files) lists the parts that differ
+       with their reasons; the copies must be equal elsewhere.
+     - ``make copies-check`` in CI, which must first fail on one changed
+       line in each level's file
+     - met
+   * - R62
+     - The derivative's power at the default activity fell from 221 to
+       127 mW with its word flags, and the cause was not known.
+     - minor
+     - Explained by group (runs/power_default_activity.rst): the fall lies in
+       channel B's products, whose synthesis paired the vector with the
+       flagged eigenvector words; most of any default-activity figure enters
+       through the held ``scan_en``, which the activity propagation does not
+       hold. The drop check at the default activity is a stress case, not a
+       power figure.
+     - ``make power-default``
+     - explained
+   * - R63
+     - At placement density 0.50 the register copy stage stopped: taking out
+       a register's buffers can leave one movable load, and the far part of
+       its loads was empty.
+     - minor
+     - Such a register gets no timing copy.
+     - the flow's ``3_3_place_gp.log`` (trial r23-H)
+     - fixed
 
 Changes after release
 ---------------------

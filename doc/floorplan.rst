@@ -309,8 +309,9 @@ below the inner memories, and six are spread over the band.
 Below each north gap the rows are removed as well, in a funnel that lets the
 gap's nets spread out before they meet the cells. It spans the gap's own
 width over the inner memories' halo and capture rows (four rows, down to
-y 914.76 um), and 24 um more on each side over the next four rows (down to
-y 899.64 um). The router keeps its 65% Metal2 reserve only in gcells that
+y 914.76 um), and 40 um more on each side over the next twelve rows (down to
+y 869.40 um), which takes it past the first strap pair beside the middle
+gap (section Power grid; 24 um and four rows until revision 2.2). The router keeps its 65% Metal2 reserve only in gcells that
 hold a row, since the reserve is there for the cells' pin access. In the
 gaps and funnels Metal2 is held back by 15%, as Metal4 is. Before these two
 changes the middle gap was one track short in nearly every gcell column,
@@ -415,52 +416,45 @@ stacks. Halving the pitch brought that under 1.2%, for twice the via stacks
 through Metal2 to Metal5. ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
 Signals route on Metal2 to Metal5, and no TopMetal2 is drawn.
 
-Each via stack is three cuts wide (1.02 um on Metal2 and Metal4), in the
-middle of its strap, and closes three or four vertical tracks at its rail.
-Stacks as wide as the strap closed Metal2 and Metal4 under the whole strap
-at every rail. At the 37.8 um pitch that left 5 to 8 of the 17 vertical
-tracks of a gcell under each strap, and global routing overflowed by 180
-tracks, most of them at and in the middle gap
-(``runs/global_route_overflow.rst``). Each stack still closes a few Metal3
-and Metal5 tracks at its rail, so a strap pair offers 19 or 20 horizontal
-tracks a gcell where the band elsewhere offers 22.
+Each rail keeps its via stack under every strap of its net, two cuts wide
+(0.61 um on Metal2 and Metal4, against 1.02 um for three), in the middle of
+the strap. Revision
+2.3 restored every stack that revisions 2.0 to 2.2 had left out where the
+wiring is densest (1,026 in revision 2.2): ``make rail-stacks-check`` counts
+9,662 stacks on the final DEF (4,826 on ``VDD`` and 4,836 on ``VSS``, run
+rebuild-2.3), one at every crossing of a rail with a strap of its net, each
+two cuts wide. Revision 2.2's rails crossed their straps 9,713 times; the
+51 crossings fewer lie where the wider funnel and the channel mouths have
+no rows. The check fails on a layout with one
+stack removed, and CI runs it on the placed layout. A stack still closes
+two or three vertical tracks at its rail, and a Metal3 and a Metal5 track,
+so a strap pair offers 19 or 20 horizontal tracks a gcell where the band
+elsewhere offers 22. Stacks as wide as the strap closed Metal2 and Metal4
+under the whole strap and overflowed global routing by 180 tracks in
+release 1.0 (``runs/global_route_overflow.rst``).
 
-Where the wiring is densest the rails join only every second strap pair
-(``flow/rail_vias.tcl``), which in revision 2.0 took the global route from
-21 tracks of overflow to none (``runs/global_route_overflow.rst``, section
-Revision 2.0):
+With every stack kept, the nets of the middle gap overflowed where they
+turn east or west under the first strap pairs beside the gap, in the band's
+top rows and at the channel mouths. Those turns are kept away from the
+pairs (``runs/global_route_overflow.rst``, Revision 2.3):
 
-- Within 200 um of the middle gap, over the band and the inner channels,
-  neighbouring rails of a net keep alternate pairs, so every strap column
-  there passes half the rows freely on Metal3 and Metal5
-  (``flow/rail_stacks.tcl``). It was 170 um in revision 2.0.
-- Under the first strap pair at each inner channel's open end the rails
-  keep no stack and join the second pair.
-- Below each inner stack's corner at the gap, in the band's top 70 um, the
-  rails keep no stack under the first two strap pairs, and cells are kept
-  out of 100 um by 30 um just below the inner memory's capture rows. The
-  nets that come down the gap from the channel mouths turn there, and in
-  revision 2.1 the last tracks of overflow stood there, with repair buffers
-  gathered at the corner (new in revision 2.1).
-- Over the cells that the input slots and channel B's held vector feed,
-  found after global placement, and 60 um round them, every rail keeps the
-  same pairs, so whole strap columns are free on Metal2 and Metal4
-  (``flow/operand_stacks.tcl``).
-- In the middle half of the Hermitian operand cells each way, and 20 um
-  round it, the rails keep no stack (new in revision 2.1). The last track of
-  overflow came back there, under a kept pair, in most trials of revision
-  2.1.
+- The funnel below each north gap (section Gap budget) reaches past the
+  first pair on each side of the middle gap and twelve rows down. It has
+  no rows, so no rails and no stacks.
+- At the gap end of each inner channel, the rows below the three capture
+  rows end past the first pair (``flow/rows.tcl``).
+- No cell stands under the first two pairs beside the gap at the channel
+  mouths and in the band's top 70 um below the inner stacks' corners, apart
+  from the capture registers, which are fixed first
+  (``flow/strap_keepouts.tcl``).
+- The placement density is 0.52.
 
-A stack stays wherever its removal would leave more than two pitches
-(75.6 um) of rail between stacks or an open rail end more than one pitch
-past its last stack, except in the zones that keep none. The straps, their
-pitch and the supply pins are unchanged, and revision 2.2 keeps revision
-2.1's zones. The final DEF holds 4,341 stacks on ``VDD`` and 4,346 on
-``VSS`` (revision 2.1: 4,299 and 4,257).
+The straps, their pitch and the supply pins are those of release 2.0.
 
 At the top level's stated feed, with the flow's resistances, the drops
 ``VDD`` / ``VSS`` were (revision 2.0: run ir-feed-grt20-final, revision 2.1:
-run ir-feed-grt21-final, revision 2.2: run release-2.2):
+run ir-feed-grt21-final, revision 2.2: run release-2.2, revision 2.3: run
+rebuild-2.3):
 
 .. list-table::
    :header-rows: 1
@@ -480,63 +474,31 @@ run ir-feed-grt21-final, revision 2.2: run release-2.2):
    * - 2.2, 150 MHz
      - 0.593% / 0.320%
      - 2.612% / 2.691%
+   * - 2.3, 137.5 MHz
+     - 0.087% / 0.160%
+     - 1.495% / 0.879%
+   * - 2.3, 150 MHz
+     - 0.095% / 0.174%
+     - 1.624% / 0.959%
 
-The workload stays within the block's 1% share. The default activity draws
-238 mW at 150 MHz (218 mW at 137.5 MHz), yet its drop fell below revision
-2.1's, since the cells that gathered where the zones leave the longest
-spans between stacks are placed and sized differently at 6.666 ns. Its worst
-points are now in the rows below the north-west stack corner's keep-out
-(``VDD``) and at the lower edge of channel B's operand zone (``VSS``). The
-feed check (``make ir-feed``) now also fails a default-activity run over 3%
-on either rail, which revision 2.1's layout would have failed on ``VDD``.
-Revision 2.2 passes it at both grades, with about 0.3% to spare at 150 MHz.
-Three trials that restored stacks where the drop peaks each left two tracks
-of overflow on the first route and were dropped
-(``runs/global_route_overflow.rst``, section Revision 2.2).
+The workload stays within the block's 1% share, and the default activity
+within 3% on each rail at both grades. At 150 MHz the default activity's
+margin to the limit grew from 0.39% / 0.31% in revision 2.2 to 1.38% /
+2.04%, with 212 mW drawn against 238 mW. The default activity is a stress
+case whose power depends on how the held test inputs propagate
+(``runs/power_default_activity.rst``).
 
 The global router weighs nets by slack, and the global-route stage repairs
-setup and hold on the router's estimates (the flow's defaults, in
-``flow/config.mk``). Revision 2.1 had turned both off to win its last
-track: with nets weighted by slack, one to four tracks of overflow were left
-in the Hermitian operand column and below the stack corners, and the repair
-at global route resized 3,848 cells for paths that met and brought a track
-or two back each round. At 6.666 ns both were turned on again and judged by
-full runs (``runs/speed_150.rst``, ``runs/global_route_overflow.rst``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Global route
-     - Overflow, first / incremental
-     - Setup / hold at 150 MHz (ns)
-     - Cell area (um2)
-   * - flow150-2.1
-     - by congestion, no repair
-     - 0 / 0
-     - +0.163 / +0.082
-     - 590,692
-   * - grt22-td
-     - by slack, no repair
-     - 0 / 0
-     - +0.161 / +0.083
-     - 591,080
-   * - grt22-td-repair
-     - by slack, with repair
-     - 0 / 0
-     - +0.158 / +0.084
-     - 599,967
-
-The layout keeps grt22-td-repair, so that the router and the repair see the
-period that they close. The repair reads 112 failing endpoints on the
-router's estimate, which is still about 0.6 ns pessimistic, and resizes
-3,272 cells, 3,119 of them up. That costs 8,900 um2 and 0.27 mW against
-grt22-td for no sign-off slack, within the budgets. The first route still
-had 4 tracks over after its fourth extra round and none after the
-fifth, and trials one change away ended one or two tracks over, so the
-margin is still about one track. The router's routability check reads 107%
-on grt22-td-repair's global route (revision 2.1: 109%), with no gcell edge
-short. Hold is repaired again after routing on the extracted layout.
+design rules, setup and hold on the router's estimate, which takes wire
+values fitted to the sign-off's extraction (``flow/global_route_rc.tcl``,
+``runs/grt_correlation.rst``). On revision 2.2 the platform's values put
+the estimate about 0.6 ns below sign-off, and the repair sized up 3,272
+cells for no sign-off slack. With the fitted values the repair finds no
+setup to repair. After it the stage sizes cells down on paths with slack to
+spare while 0.1 ns of setup slack stays on the estimate
+(``GLOBAL_ROUTE_RECOVER_POWER``), which took the cell area from 593,220 to
+587,319 um2 on trial r23-X. Every route of the stage ends at 0. Hold is
+repaired again after routing on the extracted layout.
 
 A memory's supply pins are Metal4 bars across its pin edge, ``VDD!`` in the
 band next to the pins, ``VDDARRAY!`` in the far band and ``VSS!`` over both.

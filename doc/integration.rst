@@ -8,16 +8,19 @@ edge, ``trip`` and the block sums on the east edge, and AXI4-Lite, the resets
 and scan on the south edge. These notes give what the top level must provide
 and what it may do around the block.
 
-These notes describe revision 2.2, which is revision 2.1 placed and routed
-again for a speed grade of 150 MHz (``clk`` at 6.666 ns, ``axi_clk`` at
-13.332 ns). The RTL is revision 2.1's, so the ports, their behaviour, every
-latency and ``ID`` (0x5A4C0200) are unchanged. One layout is signed off at
-both grades, the specification's 137.5 MHz and 150 MHz, and it is a drop-in
-replacement for releases 2.0 and 2.1. It stands inside release 2.0's
-outline, with every signal pin fixed where release 2.0 put it. Revision 2.1
-stays buildable from commit 117f584, whose copy of these notes describes it
-and its differences from release 2.0. The six-memory derivative, a part of
-its own, has its section at the end.
+These notes describe revision 2.3. It is revision 2.2's RTL, which is
+revision 2.1's, placed and routed again inside release 2.0's outline, with
+release 2.0's pins and supply straps. One layout, built at 6.666 ns, is
+judged at both grades, the specification's 137.5 MHz and 150 MHz (``clk`` at
+6.666 ns, ``axi_clk`` at 13.332 ns). What changed is inside the block: every
+Metal1 rail now keeps its via stack under every strap of its net, where
+revisions 2.0 to 2.2 left stacks out to free routing tracks (section
+Supply). The ports, their behaviour, every latency in cycles, ``ID``
+(0x5A4C0200), the outline, the pin places and the straps are unchanged, so
+revision 2.3 is a drop-in replacement for releases 2.0, 2.1 and 2.2.
+Revision 2.2 stays buildable from commit 474e81e, whose copy of these notes
+describes it. The six-memory derivative, a part of its own, has its section
+at the end.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +43,7 @@ its own, has its section at the end.
 
 Shift runs at 40 ns in either grade. The layout is built at 6.666 ns, which
 covers the slower grade. Its worst slacks (ns, slow corner for setup) and
-the workload's power (run release-2.2):
+the workload's power, from the sign-off reports of run rebuild-2.3:
 
 .. list-table::
    :header-rows: 1
@@ -51,41 +54,70 @@ the workload's power (run release-2.2):
      - Hold, fast corner
      - Workload power
    * - 137.5 MHz
-     - +0.764 (capture)
-     - +0.999
-     - +0.084
-     - 18.09 mW
+     - +0.766 (capture)
+     - +0.782
+     - +0.072
+     - 17.65 mW
    * - 150 MHz
-     - +0.158 (capture)
-     - +0.393
-     - +0.084
-     - 19.73 mW
+     - +0.160 (capture)
+     - +0.176
+     - +0.072
+     - 19.25 mW
 
 Both grades stay within the chip's power goal of 21.3 mW. The worst setup
-path of either grade is the capture-mode path from ``rst_n`` to
-``s_axi_wready`` (section Resets), and the worst functional path ends in
-channel B's ``b_s1`` stage.
+path of either grade is still the capture-mode path from ``rst_n`` to
+``s_axi_wready`` (section Resets). The worst functional path now ends in
+the Hermitian unit's first stage (``u_hermitian.h_s1_second``), where
+revision 2.2's ended in channel B's ``b_s1`` stage. Against revision 2.2 at
+150 MHz (run release-2.2), the functional slack fell from +0.393 to
++0.176 ns and hold from +0.084 to +0.072 ns (section Fast corner), and the
+power fell from 19.73 to 19.25 mW (18.09 to 17.65 mW at 137.5 MHz).
 
-We compared revision 2.2 with releases 2.0 and 2.1 by script on the
-abstracts and pin order files (revision 2.2's views from run release-2.2):
+In run rebuild-2.3, ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF
+PASS at 137.5 MHz and for the derivative. At 150 MHz every check passed but
+the fault injection, which could not copy the project for lack of disk
+space. The ``--release`` runs of the same build then gave SIGNOFF PASS for
+all three configurations, with 12 of 12 faults at either grade. The release
+run itself is recorded in ``runs/release_2.3.rst``.
+
+Each section names the run that its figures come from. Where none is named,
+they come from the layout and views of run rebuild-2.3, the release
+candidate built from commit aec515b on a clone of depth 1 in an empty
+folder.
+
+What the top must read again
+----------------------------
+
+We compared revision 2.3's views with revision 2.2's (run release-2.2) by
+script. ``scripts/compare_abstracts.py`` takes the two abstracts and pin
+order files, lists every difference of shapes, pin order and antenna
+figures, and then compares the rest of the LEF line for line. The Liberty
+views were compared by pins and arcs, and the written constraints line for
+line (revision 2.3's from run rebuild-2.3).
 
 - The outline, the pins, the supply straps and the obstructions are kept.
   ``make abstract-check`` finds the abstract's size, all 265 pins with their
   shapes (the 263 signal pins and the ``VDD`` and ``VSS`` strap pins) and
-  the obstructions on every layer equal to release 2.0's
-  (``eco/abstract_2.0.txt``), and the pin order file is the same as
-  revision 2.1's byte for byte, which is release 2.0's.
-- The antenna figures of 253 signal pins differ from revision 2.1's, since
-  the nets behind the pins were routed again, and the gate or diffusion
-  area of 43 among them (section Antennas at the edge).
-- The timing views differ, since the block's paths were placed and routed
-  again (section Hand-off views).
+  the obstructions on every layer, 629 shapes in all, equal to release
+  2.0's (``eco/abstract_2.0.txt``). The pin order file is revision 2.2's
+  byte for byte, which is release 2.0's.
+- The antenna figures of 253 of the 263 signal pins differ, since the nets
+  behind the pins were routed again. For 52 of them the cell at the pin
+  changed, and with it the gate area (10 inputs) or the diffusion area
+  (42 outputs) (section Antennas at the edge).
+- Without its antenna statements the LEF equals revision 2.2's line for
+  line, so nothing else in it changed.
+- The Liberty views differ at every corner. They have the same 263 pins
+  and the same 510 arcs, by pin, related pin and type, but every table
+  holds new values, since the paths were placed and routed again and each
+  input of a gate is now timed on its own (section Hand-off views).
 
 So the top keeps its floorplan, pins and supply connections, and reads the
 new LEF for its antenna figures and the new Liberty views for timing.
-
-Each section names the run that its figures come from. Where none is named,
-they come from the layout and views of run release-2.2.
+The written mode constraints are revision 2.2's line for line, except for
+the reference register of the port delays, which is now the register
+nearest the new tree's mean clock arrival. The budgets are unchanged, and a
+top that reads these files should take the new ones.
 
 Outline and pins
 ----------------
@@ -126,7 +158,7 @@ reaches 0.72 um into the die from its edge. No pin stands on the north edge.
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 The exact place of every pin is in ``sar_checker_pins.txt``. Within each
-span the order is that of revision 2.0, which revisions 2.1 and 2.2 keep
+span the order is that of revision 2.0, which revisions 2.1 to 2.3 keep
 (the pins are fixed from ``flow/pin_positions.txt``), and differs from
 release 1.2.1's. Four inputs reach no logic, because the slave ignores
 address bits 1:0 (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``). Two outputs
@@ -162,27 +194,17 @@ The memories' ``VDD!`` and ``VDDARRAY!`` run at the core supply and join
 ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. There is one supply
 domain.
 
-Via stacks of three cuts join the Metal1 rails to the straps. Revisions 2.0
-to 2.2 keep fewer of them where the wiring is densest, to free routing
-tracks (``doc/floorplan.rst``, section Power grid). Revision 2.2 keeps
-revision 2.1's zones:
-
-- within 200 um of the middle gap (170 um in revision 2.0), neighbouring
-  rails of a net join alternate strap pairs
-- at the open end of each inner channel, the rails skip the first strap pair
-  and join the second
-- below each inner stack's corner at the gap, in the band's top 70 um, the
-  rails skip the first two strap pairs
-- over the cells that the input slots and channel B's held vector feed, and
-  60 um round them, every rail joins only every second pair, and in the
-  densest half of the Hermitian operand cells and 20 um round it no pair
-
-Outside the zones that keep no stack, a stack stays wherever its removal
-would leave more than 75.6 um of rail between stacks, or an open rail end
-more than 37.8 um past its last stack. The operand zones are found from the
-placed cells, so their stacks follow the placement. The final DEF holds 4,341
-stacks on ``VDD`` and 4,346 on ``VSS``, against 4,299 and 4,257 in revision
-2.1 and 4,361 and 4,380 in release 2.0.
+Via stacks join the Metal1 rails to the straps. In revision 2.3 every rail
+keeps its stack at every crossing with a strap of its net, and each stack
+is two cuts wide. Revisions 2.0 to 2.2 kept three-cut stacks but left them
+out in zones where the wiring was densest, to free routing tracks, and the
+list of those zones no longer applies. The router's room under the straps
+now comes from the narrower stacks and from the rows and cells kept out of
+the gap funnels, the channel mouths and the stack corners
+(``doc/floorplan.rst``, sections Power grid and Gap budget). The own rail
+stack check (``make rail-stacks-check``) counts 4,826 crossings on ``VDD``
+and 4,836 on ``VSS`` in the final DEF, each with a full stack two cuts wide
+(revision 2.2: 4,341 and 4,346 stacks).
 
 The top feeds the straps on TopMetal2, as the feed run states it:
 
@@ -195,7 +217,8 @@ The top feeds the straps on TopMetal2, as the feed run states it:
 
 The current per rail is the power at 1.2 V, typical corner, in the feed
 runs (``make ir-feed GRADE=150`` and ``GRADE=137.5``). The default activity
-is the flow's vectorless estimate and is the bound.
+is the flow's vectorless estimate and is the bound. The feed runs of
+revision 2.3 are those of run rebuild-2.3.
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +227,17 @@ is the flow's vectorless estimate and is the bound.
      - Workload
      - Default activity
    * - 137.5 MHz
-     - 15.0 mA (17.98 mW)
-     - 182 mA (218.3 mW)
+     - 14.6 mA (17.53 mW)
+     - 162 mA (194.7 mW)
    * - 150 MHz
-     - 16.3 mA (19.61 mW)
-     - 198 mA (238.1 mW)
+     - 15.9 mA (19.12 mW)
+     - 177 mA (212.3 mW)
 
 The static drop limit of 3% per rail is divided between the levels, since
 their drops add. The block takes 1.0% (12 mV) from the TopMetal2 landings to
 its cells, and the top takes 2.0% (24 mV) from its supply to the landings at
-the block's current. With sources only at the landings, the feed runs of
-release-2.2 read the following worst drops in the block, ``VDD`` / ``VSS``.
+the block's current. With sources only at the landings, the feed runs read
+the following worst drops in the block, ``VDD`` / ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -223,54 +246,54 @@ release-2.2 read the following worst drops in the block, ``VDD`` / ``VSS``.
      - Layer resistances
      - 137.5 MHz
      - 150 MHz
-     - Revision 2.1 (137.5 MHz)
+     - Revision 2.2 (150 MHz)
    * - workload
      - flow
-     - 0.544% / 0.293%
+     - 0.087% / 0.160%
+     - 0.095% / 0.174%
      - 0.593% / 0.320%
-     - 0.53% / 0.38%
    * - workload
      - kit
-     - 0.105% / 0.087%
+     - 0.058% / 0.065%
+     - 0.063% / 0.071%
      - 0.114% / 0.095%
-     - 0.09% / 0.09%
    * - default
      - flow
-     - 2.395% / 2.467%
+     - 1.495% / 0.879%
+     - 1.624% / 0.959%
      - 2.612% / 2.691%
-     - 3.69% / 2.86%
    * - default
      - kit
-     - 1.542% / 1.878%
+     - 1.562% / 1.377%
+     - 1.700% / 1.502%
      - 1.682% / 2.049%
-     - 1.58% / 1.71%
 
-The revision 2.1 figures are from run ir-feed-grt21-final. ``make ir-feed``
-fails when the workload exceeds the block's 1% share on a rail, or when a
-default-activity run exceeds the 3% limit on a rail. Both grades pass. At
-the default activity the block is over its share with either set of
-resistances, but within 3% on each rail, where revision 2.1 read 3.69% on
-``VDD``. The 150 MHz grade leaves about 0.3% to the limit.
+The revision 2.2 figures are from run ir-feed-2.2, on the layout of run
+release-2.2. ``make ir-feed`` fails when the workload exceeds the block's 1%
+share on a rail, or when a default-activity run exceeds the 3% limit on a
+rail. Both grades pass. With every stack kept, the drops with the flow's
+resistances fell to a sixth of revision 2.2's on the workload's ``VDD`` and
+to about a third at the default activity on ``VSS``. At the default activity
+the block is over its share on ``VDD`` with either set of resistances and on
+``VSS`` with the kit's, but within 3% on each rail with at least 1.3% to
+spare.
 
-The worst points moved with the placement, since the zones are revision
-2.1's but the cells that gather where they leave the longest rail spans are
-placed and sized differently at 6.666 ns. The points below are those at
-150 MHz with the flow's resistances, and at 137.5 MHz they lie within 5 um
-of them:
+The worst points below are those at 150 MHz with the flow's resistances,
+and at 137.5 MHz they are the same:
 
-- workload: at the mouth of the north-west inner channel (808.3, 1069.7 um
-  on ``VDD`` and 813.1, 1073.5 um on ``VSS``), where the rails have no stack
-  under the first strap pair
-- default activity, ``VDD``: in the rows below the north-west stack corner's
-  keep-out (736.6, 865.6 um)
-- default activity, ``VSS``: at the lower edge of channel B's operand zone
-  (813.8, 605.1 um)
+- workload: at the mouth of the north-east inner channel beside the middle
+  gap (911.5, 1069.7 um on ``VDD`` and 913.0, 1066.0 um on ``VSS``)
+- default activity, ``VDD``: in the band east of the middle gap
+  (1179.9, 608.4 um)
+- default activity, ``VSS``: in the band below the north-east stack
+  (1080.6, 868.7 um)
 
-Revision 2.1's default-activity points were under the north-west stack
-corner (713.0, 880.7 um) and at (753.1, 627.2 um). The sign-off command's
-``ir`` check, which feeds every strap over its whole length, reads 0.113%
-on ``VDD`` and 0.094% on ``VSS`` at 150 MHz, and 0.104% and 0.086% at
-137.5 MHz.
+Revision 2.2's workload points were at the mouth of the north-west inner
+channel (808.3, 1069.7 um), where its rails had no stack under the first
+strap pair. The sign-off command's ``ir`` check, which feeds every strap
+over its whole length, reads 0.063% on ``VDD`` and 0.071% on ``VSS`` at
+150 MHz, and 0.058% and 0.065% at 137.5 MHz (run rebuild-2.3; revision
+2.2: 0.113% and 0.094% at 150 MHz).
 
 The straps stood on a 75.6 um pitch until the same analysis of an earlier
 layout read 4.67% on ``VSS`` at the default activity, almost all of it in the
@@ -300,7 +323,8 @@ Clock
 comes from the chip's clock pad. The block's tree starts at that pin, so
 the top must drive it early by the block's insertion. The
 Liberty views hold the insertion as the clock tree paths of ``clk``
-(nominal, without OCV), and the timing arcs count it in.
+(nominal, without OCV), and the timing arcs count it in. The figures below
+are those of run rebuild-2.3, with the insertion read from its views.
 
 .. list-table::
    :header-rows: 1
@@ -310,27 +334,27 @@ Liberty views hold the insertion as the clock tree paths of ``clk``
      - Mean arrival at the registers (ns)
      - Early and late arrival with 5% OCV (ns)
    * - slow
-     - 1.549 to 2.059
-     - 2.015
-     - 1.543 to 2.196
+     - 1.543 to 1.989
+     - 1.999
+     - 1.538 to 2.185
    * - typ
-     - 1.020 to 1.328
-     - 1.286
-     - 0.998 to 1.402
+     - 1.008 to 1.300
+     - 1.284
+     - 0.987 to 1.393
    * - fast
-     - 0.735 to 0.922
-     - 0.884
-     - 0.704 to 0.968
+     - 0.721 to 0.923
+     - 0.890
+     - 0.691 to 0.964
 
 The tree does not depend on the grade, so the table holds for both. The
 nominal insertion is read from the Liberty views, at zero slew on ``clk``.
 The mean arrival is what the port budgets count from, as the sign-off
-command reads it on its extraction (``axi_clk``: 2.018, 1.293 and 0.891
+command reads it on its extraction (``axi_clk``: 1.966, 1.265 and 0.879
 ns). The OCV arrivals are the earliest and the latest at any clock pin,
 memories included, in the own checks' timing sessions on the sign-off's
-extraction. There the own clock tree check reads 2.196 ns of insertion and
-0.491 ns of skew at slow, within the limits of 2.7 ns and 0.6 ns (revision
-2.1: 2.158 ns and 0.428 ns). The capture registers behind their clock gates
+extraction. There the own clock tree check reads 2.185 ns of insertion and
+0.485 ns of skew at slow, within the limits of 2.7 ns and 0.6 ns (revision
+2.2: 2.196 ns and 0.491 ns). The capture registers behind their clock gates
 are counted with the rest, and each channel's entry was moved up the tree
 by two levels until its registers met the main tree (``doc/floorplan.rst``,
 Clock tree). The top's neighbours of the block should be clocked at the
@@ -389,14 +413,14 @@ transfer is taken while the core is in reset. In functional mode that term
 comes from the last synchronizer stage, a register. In test mode the bypass
 hands ``rst_n`` straight to it, which makes a combinational path from the
 ``rst_n`` pin to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in
-capture mode. Revision 2.2 keeps the gating and the bypass unchanged. The
+capture mode. Revision 2.3 keeps the gating and the bypass unchanged. The
 tester holds ``rst_n`` static in capture mode, so the path carries no
 transition there.
 
 The path is timed with the ports' budgets. The reset input is bounded by
 one ``clk`` period and ``s_axi_wready`` keeps its 5.8 ns output budget, so
 what is left for the path's cells shrinks with the period. It is the worst
-setup path of any mode at both grades (run release-2.2, slow corner):
+setup path of any mode at both grades (run rebuild-2.3, slow corner):
 
 .. list-table::
    :header-rows: 1
@@ -406,14 +430,13 @@ setup path of any mode at both grades (run release-2.2, slow corner):
      - Slack to ``s_axi_wready`` (ns)
    * - 137.5 MHz
      - 1.472
-     - +0.764
+     - +0.766
    * - 150 MHz
      - 0.866
-     - +0.158
+     - +0.160
 
-The cells take 0.708 ns, ending in an ``sg13g2_buf_2`` output buffer. The
-path was the worst of any mode in release 2.0 as well (+0.600 ns at
-137.5 MHz).
+The cells take 0.706 ns, ending in an ``sg13g2_buf_2`` output buffer. The
+path was the worst of any mode in releases 2.0 and 2.2 as well.
 
 Port budgets
 ------------
@@ -465,9 +488,9 @@ resets carries 16 ns (40% of 40 ns) on ``clk``.
 Scan
 ----
 
-The block has eight chains of 450 or 451 flip-flops, 3,602 in all, spare
+The block has eight chains of 452 or 453 flip-flops, 3,621 in all, spare
 flip-flops aside. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Repair
-has put 4 to 14 inverters into each chain, always an even number between
+has put 4 to 20 inverters into each chain, always an even number between
 two neighbouring flip-flops, so every bit stays as it entered along the
 whole chain. ``test_mode`` is high in both test modes, and ``scan_en`` is
 high in shift. Both are static within a mode. The block holds them by case
@@ -482,24 +505,24 @@ between its last ``clk`` flip-flop and its first ``axi_clk`` flip-flop. It is
 the only change of clock in any chain (``doc/floorplan.rst``, section Scan).
 In test mode ``trip`` is held high. The own scan check shifts through every
 chain of the routed netlist in four states and reads back every bit without
-a mismatch, with ``trip`` high in every shift cycle.
+a mismatch, with ``trip`` high in every shift cycle (run rebuild-2.3).
 
 Spare cells and ECOs
 --------------------
 
-The block holds 92 groups of spare cells for metal-only changes, 736 cells
-in all (92 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
+The block holds 88 groups of spare cells for metal-only changes, 704 cells
+in all (88 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_and2_1``,
-``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 276 ``sg13g2_tielo`` cells that
+``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 264 ``sg13g2_tielo`` cells that
 tie their inputs low. Every register has a group within 150 um along the
 routing axes, from its centre to the centre of the group's farthest spare.
-The farthest register (``u_hermitian.h_s2_addr[2]``) is 141.7 um from its
-nearest group, as ``make spares-count`` measures it (``doc/floorplan.rst``,
-section Spare cells). No spare is in use. The cells are named ``spare_*`` and
-stand in the netlist, the DEF and the GDS, but have no function. Their
-outputs are open, and the spare flip-flops have their clock tied, join no
-scan chain and are held in reset. They are left out of the block's cell
-counts.
+The farthest register (``u_eig_b0.dout_q[0]``) is 143.2 um from its nearest
+group, as ``make spares-count`` measures it in run rebuild-2.3
+(``doc/floorplan.rst``, section Spare cells). No spare is in use. The cells
+are named ``spare_*`` and stand in the netlist, the DEF and the GDS, but
+have no function. Their outputs are open, and the spare flip-flops have
+their clock tied, join no scan chain and are held in reset. They are left
+out of the block's cell counts.
 
 A change is made on the base layout in these steps:
 
@@ -525,7 +548,7 @@ table and fails if a cell was added, removed, resized or moved. Release
 ``make eco-empty`` runs the change file ``eco/empty.tcl``, which changes
 nothing, and checks that the variant's DEF, netlist, SPEF and GDS equal the
 base's (the GDS without its write dates). ``make signoff`` runs it, and on
-the revision 2.2 base all four files are equal.
+the revision 2.3 base all four files are equal (run rebuild-2.3).
 
 Antennas at the edge
 --------------------
@@ -533,7 +556,10 @@ Antennas at the edge
 The abstract carries each signal pin's antenna figures, computed from the
 layout. An input's gate area is that of the cell its net reaches, and an
 output's diffusion area is that of its driver. The four unused address
-inputs reach no cell and carry no figure.
+inputs reach no cell and carry no figure. The areas below are those of run
+rebuild-2.3's abstract, with each pin's cell read from its routed netlist.
+52 pins have another cell than in revision 2.2, among them five
+demodulator inputs that now enter through a delay cell.
 
 .. list-table::
    :header-rows: 1
@@ -542,52 +568,52 @@ inputs reach no cell and carry no figure.
      - Cell inside
      - Gate area (um2)
      - Diffusion area (um2)
-   * - 126 inputs, all others
+   * - 122 inputs, all others
      - ``sg13g2_buf_1``
      - 0.1807
      -
-   * - ``dm_fwd_q[1]``, ``dm_valid``, ``rst_n``, ``s_axi_aresetn``
+   * - ``dm_fwd_i[1,5,8,9]``, ``dm_fwd_q[1]``
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.1092
+     -
+   * - ``rst_n``, ``test_mode``, ``scan_in[1]``
      - ``sg13g2_buf_2``
      - 0.2132
      -
-   * - ``scan_in[1:4]``, ``scan_in[6]``
+   * - ``dm_valid``, ``scan_en``, ``scan_in[2:4]``, ``scan_in[6]``
      - ``sg13g2_buf_4``
      - 0.3146
-     -
-   * - ``scan_en``
-     - ``sg13g2_buf_8``
-     - 0.7254
      -
    * - ``clk``
      - ``sg13g2_buf_16``
      - 1.4508
      -
-   * - 63 outputs, all others
+   * - 82 outputs, all others
      - ``sg13g2_buf_1``
      -
      - 0.7086
-   * - ``bs_data[3:5,7,8,39,40]``, ``s_axi_rdata[4:6,8,11:14,16:31]``,
-       ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``, ``trip``
+   * - ``bs_data[5:11,14,16,19,38]``, ``s_axi_rdata[26,31]``,
+       ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``
      - ``sg13g2_buf_2``
      -
      - 0.7068
-   * - ``bs_data[25:27]``
+   * - ``bs_data[24:29,31]``
      - ``sg13g2_inv_2``
      -
      - 0.7068
-   * - ``bs_data[24,30:33,36,37]``
+   * - ``bs_data[30,32:34,37]``
      - ``sg13g2_inv_1``
      -
      - 0.6324
    * - ``scan_out[3]``
-     - ``sg13g2_dlygate4sd1_1``
+     - ``sg13g2_dlygate4sd3_1``
      -
-     - 0.6324
-   * - ``bs_data[38]``, ``scan_out[0,1,2,4,5,6]``
+     - 0.6772
+   * - ``scan_out[0:2,4:6]``
      - ``sg13g2_buf_4``
      -
      - 1.4136
-   * - ``bs_data[28,29,34,35]``
+   * - ``trip``, ``bs_data[35,36]``
      - ``sg13g2_inv_4``
      -
      - 1.4136
@@ -611,12 +637,14 @@ Fast corner
 
 The kit characterizes the SRAMs' fast view at -55 C and the cells' at
 -40 C, so the block's fast timing and its fast Liberty view mix the two. The
-sign-off command's slack check reads a hold slack at fast of +0.084 ns in
-every mode and at both grades, from ``scan_in[4]`` to the scan data pin of
-the capture register ``u_wlim.dout_q[2]``, and it rests on that mixed
-corner (run release-2.2, revision 2.1: +0.091 ns). The worst memory data
-input holds by +0.086 ns there (``u_wlim``, ``A_DIN[62]``, own checks'
-timing session).
+sign-off command's slack check reads a hold slack at fast of +0.072 ns in
+every mode and at both grades, from ``scan_in[1]`` to the scan data pin of
+the capture register ``u_prod0.dout_q[24]``, and it rests on that mixed
+corner (run rebuild-2.3, revision 2.2: +0.084 ns). The worst memory data
+inputs hold by +0.098 ns there (``u_prod1`` ``A_DIN[1]`` and ``u_wlim``
+``A_DIN[29]``, own checks' timing session). The own memory-pin check, which
+revision 2.3 runs for ``sar_checker`` as well, holds every memory input to
+at least 0.075 ns and passes.
 
 Hand-off views
 --------------
@@ -656,10 +684,13 @@ of a layout that is already in ``DIR``.
 
 The Liberty views are of the functional mode. They carry the block's 5%
 OCV in every timing arc, so the top must not derate the block's cells again.
-Only the clock tree paths are nominal. One view a corner serves both
-grades, because a view written with the clock at 6.666 ns equals the one
-written at 7.272 ns byte for byte. The top times the block with the same
-views at either grade, with its own constraints for the period.
+Only the clock tree paths are nominal. From revision 2.3 they are written
+with each input of a gate timed on its own, as the block's own timing and
+the sign-off time it (``tools/timing_view.tcl``, as for the derivative).
+One view a corner serves both grades, because a view written with the
+clock at 6.666 ns equals the one written at 7.272 ns byte for byte, which
+was checked again at all three corners on revision 2.3's layout. The top times the block with the same views at either grade,
+with its own constraints for the period.
 
 The written constraints name the register nearest the mean clock arrival at
 the slow corner as the reference of every port delay. Read at typ and fast,
@@ -670,10 +701,8 @@ much.
 ``scripts/check_views.py`` checks the views against the layout
 (``runs/views.rst``), and ``make views-check`` runs it with the comparison
 of the layout and every view with the release's checksums
-(``RELEASE_DIGEST``, ``eco/release_2.2.sha256`` for this release), which
-must list them all. The layout and views rebuilt from an empty folder equal
-that list in 18 of 18 files (run rebuild-2.2). The check of the views has
-three parts:
+(``RELEASE_DIGEST``, ``eco/release_2.3.sha256`` for this release), which
+must list them all. The check of the views has three parts:
 
 - the abstract against the final DEF and the pin order (263 signal pins)
 - each Liberty view against the block's own timing at slow, typ and fast,
@@ -681,39 +710,47 @@ three parts:
 - each mode's written constraints against its sources at slow, with the
   period read from the constraints
 
-Revision 2.2's views against revision 2.1's (the views of run release-2.1):
+On run rebuild-2.3 the abstract and the pin order match the final DEF,
+every Liberty arc is within 0.49% of the block's own timing at every corner
+and grade (the ``s_axi_wstrb`` setup arcs within 0.22%), and the written
+constraints match their sources in every mode. ``eco/release_2.3.sha256``
+lists that run's layout and views in 18 files.
+
+Revision 2.3's views against revision 2.2's (the views of run release-2.2):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Against revision 2.1
+     - Against revision 2.2
    * - ``sar_checker.lef``
      - The same size, pins, pin shapes, supply pin shapes and obstructions,
-       all equal to release 2.0's (``make abstract-check``). 253 signal pins
-       have other antenna figures, 43 of them another gate or diffusion
-       area.
+       all equal to release 2.0's (``make abstract-check``), and every other
+       line the same but for the antenna figures. 253 signal pins have
+       other antenna figures, 52 of them another gate or diffusion area
+       (``scripts/compare_abstracts.py``).
    * - ``sar_checker_pins.txt``
      - The same, byte for byte.
    * - ``sar_checker.gds``
      - A new layout in the same outline, with release 2.0's TopMetal1
-       straps. The GDS files themselves were not compared.
+       straps and a via stack at every crossing of a rail with a strap of
+       its net. The GDS files themselves were not compared.
    * - ``sar_checker.v``, ``sar_checker.spef``
-     - A new synthesis at 6.666 ns (30,041 cells against 29,690), placement
-       and routing, with other instance and net names.
+     - The same synthesis at 6.666 ns (30,041 cells, the netlist equal to
+       revision 2.2's byte for byte), placed and routed again. The routed
+       netlists were not compared.
    * - ``sar_checker_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - The same pins and the same 510 arcs at each corner, with new values.
-       The values were not compared one by one; the top must time the
-       block again with the new views.
-   * - ``sar_checker_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - The same clocks, delays and exceptions. Only the reference registers
-       of the port delays differ, since they are the registers nearest the
-       mean clock arrival of the new tree.
-   * - ``sar_checker_func_150.sdc``, ``_capture_150.sdc``
-     - New. Each equals its 137.5 MHz counterpart but for the ``clk``
-       period (6.666 ns), the reset bound of one period and the scan budget
-       (2.666 ns).
+     - The same 263 pins and the same 510 arcs at each corner, by pin,
+       related pin, type and sense. Every arc's tables hold new values,
+       and several table templates have other indices. The values were
+       not compared one by one, and the top must time the block again
+       with the new views.
+   * - ``sar_checker_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
+       ``_func_150.sdc``, ``_capture_150.sdc``
+     - The same clocks, delays and exceptions, line for line. Only the
+       reference registers of the port delays differ, since they are the
+       registers nearest the mean clock arrival of the new tree.
 
 Six-memory derivative
 ---------------------
@@ -740,7 +777,7 @@ to it as those of ``sar_checker`` are held to release 2.0's.
    :widths: 28 36 36
 
    * - Item
-     - ``sar_checker`` (revision 2.2)
+     - ``sar_checker`` (revision 2.3)
      - ``sar_checker_m6``
    * - Memories
      - four 256x64 and four 64x64
@@ -832,16 +869,16 @@ of the release candidate (run rebuild-m6-3.0b).
 
 The memories' supplies join ``VDD`` and ``VSS`` inside the block, and there
 is one supply domain. Every Metal1 rail keeps its via stack under every
-strap pair, since the derivative has none of the thinned zones of
-``sar_checker``, and the stacks are two cuts wide to leave the router more
-tracks under the straps (:doc:`floorplan`, section Power grid of the
-derivative). The top feeds the straps on TopMetal2 as stated for
-``sar_checker`` (section Supply), with a TopVia2 array at every crossing of a
-line with a full-height strap of its own net. The block's share of the 3%
-drop limit stays 1.0%. ``make ir-feed LEVEL=sar_checker_m6`` runs the feed
-analysis, and the release record (``runs/release_3.0.rst``) gives the
-current per rail and the drops at that feed. Routing over the block, the
-TM2.bR spacing and the strap ends are as in section Routing over the block.
+strap pair, as ``sar_checker`` also does from revision 2.3, and the stacks
+are two cuts wide to leave the router more tracks under the straps
+(:doc:`floorplan`, section Power grid of the derivative). The top feeds the
+straps on TopMetal2 as stated for ``sar_checker`` (section Supply), with a
+TopVia2 array at every crossing of a line with a full-height strap of its
+own net. The block's share of the 3% drop limit stays 1.0%. ``make ir-feed
+LEVEL=sar_checker_m6`` runs the feed analysis, and the release record
+(``runs/release_3.0.rst``) gives the current per rail and the drops at that
+feed. Routing over the block, the TM2.bR spacing and the strap ends are as
+in section Routing over the block.
 
 Clock, resets and grade of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -884,9 +921,8 @@ together; on the derivative a falling ``s_axi_wstrb`` reaches both inputs
 of one NAND before ``u_axi.state[1]``, and the default made those four
 setup arcs 0.02 to 0.03 ns pessimistic (1.3 to 1.8%, past the views
 check's 1%; runs release-3.0a and m6-trial-i). With the setting each arc is
-within 0.52% at every corner. ``sar_checker``'s views keep the default, so
-that they stay as released; their 11 to 12 hold tables on such ports are
-0.7 to 4.4 ps pessimistic, which the check allows and which was left alone.
+within 0.52% at every corner. ``sar_checker``'s views are written the same
+way from revision 2.3 (section Hand-off views).
 
 .. list-table::
    :header-rows: 1

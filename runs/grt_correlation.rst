@@ -577,3 +577,79 @@ optimistic. The 85 endpoints estimated more than 0.1 ns optimistic have at
 least 2.14 ns of extracted slack. With the platform's values on the same
 routes the estimate reads -0.362 ns (60 endpoints failing).
 
+
+Revision 2.3
+------------
+
+Revision 2.3 of ``sar_checker`` gives the stage's estimate the fitted
+values (``GLOBAL_ROUTE_FITTED_RC = 1``), which were fitted on revision 2.2's
+own layout. Its grid keeps every rail via stack and its placement is
+looser, so the values were checked again on its own layout rather than
+fitted anew (run rebuild-2.3, ``make grt-correlation GRADE=150``,
+functional mode at 6.666 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Revision 2.2, platform values
+     - Revision 2.3, fitted values
+   * - estimate, worst slack
+     - -0.310 ns (21 endpoints failing)
+     - +0.030 ns (none failing)
+   * - extraction, worst slack
+     - +0.393 ns
+     - +0.176 ns
+   * - difference, mean and median
+     - +0.134 ns, +0.053 ns
+     - +0.003 ns, +0.002 ns
+   * - difference, stdev, 5% and 95%
+     - 0.188 ns, -0.024 ns, +0.574 ns
+     - 0.063 ns, -0.084 ns, +0.104 ns
+   * - endpoints
+     - 8,020
+     - 8,058
+   * - 30 worst by extraction
+     - estimated +0.432 to +0.729 ns pessimistic
+     - -0.050 to +0.155 ns, mean +0.067 ns pessimistic
+
+On revision 2.3 the 30 worst endpoints are the Hermitian unit's
+``h_s1_second[1]`` and ``h_s1_first`` stages and channel B's ``b_s1``
+stage. The 27 endpoints estimated more than 0.3 ns optimistic and the 299
+between 0.1 and 0.3 ns all have ample extracted slack, so the estimate
+drives no repair that sign-off would not ask for. The bins of the
+difference are 27 / 299 / 7,303 / 429 / 0 / 0 / 0 from below -0.3 ns to
++0.7 ns and over, in the order of the table above.
+
+With the fitted values the repair at global route finds no setup to
+repair. It still repairs design rules and hold on the estimate and sizes
+cells down where slack allows. Whether it is still needed was judged with
+a run that skips it (r23-norepair, the same tree, ``SKIP_INCREMENTAL_REPAIR
+= 1``; the power recovery and the stage's last design-rule repair kept),
+timed by the sign-off's ``slack`` and ``power`` at 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - With the repair (rebuild-2.3)
+     - Without it (r23-norepair)
+   * - setup, slow corner
+     - +0.160 ns
+     - +0.110 ns
+   * - hold, fast corner
+     - +0.072 ns
+     - +0.084 ns
+   * - cell area
+     - 587,320 um2
+     - 585,236 um2
+   * - power on the workload
+     - 19.25 mW
+     - 19.249 mW
+   * - global route
+     - 0 on every route
+     - 0 on every route
+
+The repair is kept: without it the setup slack at 150 MHz is 0.05 ns
+smaller for 2,100 um2 less cell area and the same power. Where the two
+runs part was not traced path by path.

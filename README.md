@@ -138,6 +138,40 @@ and 6f2cbd0470008f2cde5de94a498ca41aeedd51ac for release 1.2.1, whose
 layout, masks and views are release 1.2's, the metal-only change C1 on the
 release 1.1 layout. Each commit's README gives that release's notes.
 
+### Release procedure
+
+A release is judged by one run on a clean build of its commit, in this
+order, by `scripts/release_run.sh COMMIT NAME [REPOSITORY]`:
+
+The script copies itself before it starts, so that a checkout changed while
+it runs cannot stop it, and takes `RELEASE_ROOT` (default `/work/release`)
+for the clones and `RELEASE_CACHE` (default `/var/cache/release`) for the
+build folders, logs and run records.
+
+1. No process of an earlier release run may be alive. Each run records
+   its process group in `$RELEASE_CACHE/runs/NAME.pgid` while it runs; the
+   script refuses to start while any recorded group still has a process,
+   or while any `signoff run` is alive, and prints their process ids. A
+   stopped run is ended with `kill -- -PGID` on its recorded group, since
+   its sign-off processes go on writing into the build folder otherwise.
+2. The commit is fetched at depth 1 into a new folder, and its `build/`
+   is linked to a new, empty folder. The script refuses a name whose
+   folders exist. `HOME` is an empty folder.
+3. `make signoff SIGNOFF_ARGS=--record` must exit 0, with SIGNOFF PASS for
+   `sar_checker_150`, `sar_checker` and `sar_checker_m6` and every own
+   check of both levels; `signoff/pending` must be empty.
+4. `signoff run CONFIG --release` for each of the three configurations,
+   each with its own `--out`.
+5. `make views-check` for each level, after the sign-off runs, since the
+   views step rewrites the GDS; `make abstract-check` for each level.
+6. The drop at the feed at both grades and for the derivative, the power
+   tables, the routing margin, the estimate against extraction and the
+   pictures.
+
+The summary and every log go to `$RELEASE_CACHE/NAME_logs`. A failing step
+fails the run, and the run is repeated under a new name once the cause is
+fixed.
+
 ## Status
 
 Release 3.0 signs off the derivative `sar_checker_m6` and judges
@@ -291,11 +325,13 @@ settings of `flow/levels/sar_checker_m6.mk`; `make signoff` judges both
 levels.
 
 It checks the reference model and regenerates the test cases, checks that
-`design_150.json` is `design.json` with the 150 MHz clock, runs the
+`design_150.json` is `design.json` with the 150 MHz clock, checks that the
+derivative's copied RTL files equal `sar_checker`'s outside their listed
+parts (`make copies-check`), runs the
 testbench and its mutants through the sign-off command
 (`signoff run signoff/sar_checker.toml --only lock,design,bench,coverage,mutants`),
 runs the fault-injection bench, synthesizes `rtl/`, places it and checks the
-floorplan, scan chains and register fanout, proves the placed netlist equal
+floorplan, scan chains, register fanout and rail via stacks, proves the placed netlist equal
 to the RTL with the sign-off command's `equiv`, and runs the early sign-off
 of both configurations (the lock and each grade's constraints) on the
 placed layout. For `sar_checker` that takes about five minutes.
@@ -307,14 +343,15 @@ builds the level to GDS in `build/flow` and judges it with
 project's own checks (fanout, stage fill at both grades, clock insertion
 and skew, clock-pin slew, outline, four-state simulation, scan shift
 simulation, TopMetal2 spacing, spare cells, spare reach, spare count, the
-abstract against release 2.0's) and prints the worst paths of each mode of
-both grades; it then runs an empty change through the ECO stage (`make
+abstract against release 2.0's, the rail via stacks, and hold at the memory
+inputs with two-pin read-data nets) and prints the worst paths of each mode
+of both grades; it then runs an empty change through the ECO stage (`make
 eco-empty`). `SIGNOFF_ARGS=--record` renews each configuration's rows of
 `runs/signoff.csv`. `make` builds the hand-off views: GDS, LEF, Liberty at
 each corner (one view a corner serves both grades), netlist, SPEF, SDC by
 mode for each grade and the pin order. `make views-check` reads them back
 against the layout and compares the layout and views with
-`eco/release_2.2.sha256`, and `make memory-inputs` prints the hold at each
+`eco/release_2.3.sha256`, and `make memory-inputs` prints the hold at each
 memory's inputs. `make ir-feed GRADE=150` (or `GRADE=137.5`) solves the
 drop at the top level's TopMetal2 feed. For the derivative, `make signoff`
 builds `build/flow_m6` and judges it with `signoff/sar_checker_m6.toml` and
@@ -324,7 +361,7 @@ memory input, two-pin read-data nets) and the abstract against its own
 compares its layout and views with `eco/release_3.0_m6.sha256`, and `make
 ir-feed LEVEL=sar_checker_m6` solves its drop.
 
-A later change on the 2.2 base is made in metal alone with `make eco
+A later change on the 2.3 base is made in metal alone with `make eco
 ECO_CHANGES=eco/NAME.tcl` (spare cells, `flow/eco_spares.tcl`); its RTL and
 test edits go in patches in `eco/`, applied to a copy by `make eco-copy
 ECO_PATCHES=...`, and `make eco-synth ECO_REGISTERS=...` gives the reference
