@@ -2,35 +2,35 @@ name,figure,value
 sar_checker,bench_ksps,250
 sar_checker,bench_trip_latency,8
 sar_checker,bench_vector_cycles,512
-sar_checker,cell_area_um2,599968
+sar_checker,cell_area_um2,587319
 sar_checker,core_area_um2,1.71163e+06
 sar_checker,die_area_um2,2.08751e+06
-sar_checker,excepted_endpoints,3282
+sar_checker,excepted_endpoints,3298
 sar_checker,exceptions,4
-sar_checker,hold_slack_ns,0.083642
+sar_checker,hold_slack_ns,0.072007
 sar_checker,max_delays_ns,47.272
 sar_checker,period_ns,7.272
-sar_checker,power_mw,18.0903
-sar_checker,setup_slack_ns,0.763847
+sar_checker,power_mw,17.6469
+sar_checker,setup_slack_ns,0.765515
 sar_checker,synth_cells,30041
-sar_checker,timed_endpoints,26859
-sar_checker,wire_length_um,2.0362e+06
+sar_checker,timed_endpoints,26985
+sar_checker,wire_length_um,2.09729e+06
 sar_checker_150,bench_ksps,250
 sar_checker_150,bench_trip_latency,8
 sar_checker_150,bench_vector_cycles,512
-sar_checker_150,cell_area_um2,599968
+sar_checker_150,cell_area_um2,587319
 sar_checker_150,core_area_um2,1.71163e+06
 sar_checker_150,die_area_um2,2.08751e+06
-sar_checker_150,excepted_endpoints,3282
+sar_checker_150,excepted_endpoints,3298
 sar_checker_150,exceptions,4
-sar_checker_150,hold_slack_ns,0.083642
+sar_checker_150,hold_slack_ns,0.072007
 sar_checker_150,max_delays_ns,46.666
 sar_checker_150,period_ns,6.666
-sar_checker_150,power_mw,19.734
-sar_checker_150,setup_slack_ns,0.157847
+sar_checker_150,power_mw,19.2504
+sar_checker_150,setup_slack_ns,0.159515
 sar_checker_150,synth_cells,30041
-sar_checker_150,timed_endpoints,26859
-sar_checker_150,wire_length_um,2.0362e+06
+sar_checker_150,timed_endpoints,26985
+sar_checker_150,wire_length_um,2.09729e+06
 sar_checker_m6,bench_ksps,250
 sar_checker_m6,bench_trip_latency,8
 sar_checker_m6,bench_vector_cycles,512
