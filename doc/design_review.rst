@@ -30,7 +30,8 @@ files, and their status is that of revision 2.2. Rows D1 to D7 came from
 the review of the six-memory derivative's plan (change C3) and stand in
 section Six-memory derivative. Rows R54 to R63 came with revision 2.3, from
 a reading of release 3.0's landed files and from the trials of revision
-2.3, and their status is that of revision 2.3 (run rebuild-2.3).
+2.3, and their status is that of revision 2.3 (run rebuild-2.3, whose
+layout and views run release-2.3 built again file for file).
 
 .. list-table::
    :header-rows: 1
@@ -708,7 +709,8 @@ a reading of release 3.0's landed files and from the trials of revision
        checkout that changed it under the candidate run rebuild-2.3 stopped
        that run after its first step.
      - the release run (``runs/release_2.3.rst``)
-     - in place for release 2.3
+     - met: run release-2.3 found no earlier run alive and ended with
+       every step at exit 0
    * - R61
      - The derivative's top and ``mem_access`` are copies of
        ``sar_checker``'s, so a change to one must be made in both.

@@ -17,12 +17,18 @@ matrices and channel B's eigenvectors in one 512x64 SRAM each in place of
 two 256x64: six SRAMs, the same function, ports, register map, `ID` and
 cycle timing, a clear of 512 cycles after the core reset in place of 256,
 a die 7.9% smaller, and the one speed grade of 137.5 MHz. It is a second
-level beside `sar_checker`, which stays exactly as released (its files,
-layout and views are those of release 2.2).
+level beside `sar_checker`, and stays exactly as released in 3.0 (its
+layout and views equal `eco/release_3.0_m6.sha256`).
 
-| `sar_checker`, revision 2.2 | `sar_checker_m6`, release 3.0 |
+`sar_checker` is revision 2.3 (release 2.3): revision 2.2's RTL placed and
+routed again in release 2.0's outline, pins and straps with every rail via
+stack of the grid kept, the global route's estimate on wire values fitted
+to the sign-off's extraction, and cells sized down after global routing
+where slack allows. It is a drop-in for releases 2.0 to 2.2.
+
+| `sar_checker`, revision 2.3 | `sar_checker_m6`, release 3.0 |
 |---|---|
-| ![Routed layout of revision 2.2](runs/routed_2.2.png) | ![Routed layout of the derivative, release 3.0](runs/routed_m6_3.0.png) |
+| ![Routed layout of revision 2.3](runs/routed_2.3.png) | ![Routed layout of the derivative, release 3.0](runs/routed_m6_3.0.png) |
 
 In `sar_checker` the north-west stack holds channel A's matrices, the
 north-east stack channel B's eigenvectors, the south corners the first
@@ -36,80 +42,80 @@ bars are the TopMetal1 supply straps.
 
 ## Targets and results
 
-Two parts are released. The derivative `sar_checker_m6` is release 3.0
+Two parts are released, and run release-2.3 judged both: `make signoff
+SIGNOFF_ARGS=--record` on a clone of depth 1 of the release commit rebuilt
+both levels to GDS and judged all three configurations
+(`runs/release_2.3.rst`). The derivative `sar_checker_m6` is release 3.0
 (commit ec68cfe), signed off at 137.5 MHz by `signoff/sar_checker_m6.toml`
-with the locked `signoff/sar_checker_m6.limits.toml` (its last column
-below, from run release-3.0: `make signoff SIGNOFF_ARGS=--record` on a clone
-of depth 1 of ec68cfe, which rebuilt both levels to GDS and judged all
-three configurations; `runs/release_3.0.rst`). `sar_checker` is unchanged
-from release 2.2, and the same run judged it again with the same figures.
+with the locked `signoff/sar_checker_m6.limits.toml`; its layout and views
+are those of release 3.0, so its column below keeps the figures of run
+release-3.0 (`runs/release_3.0.rst`), which run release-2.3 found again.
 
-The released `sar_checker` is revision 2.2 (release 2.2, commit 474e81e), a
-150 MHz speed grade of revision 2.1 and a drop-in replacement for releases
-2.0 and 2.1. Its RTL is revision 2.1's, so the ports, their behaviour,
-every latency in cycles and `ID` (0x5A4C0200) are unchanged, and it keeps
-release 2.0's die, pins, supply straps and obstructions. The layout is
-built for 150 MHz (6.666 ns, `axi_clk` 13.332 ns) and judged at both
-grades by two configurations: `signoff/sar_checker_150.toml` with the
-locked `signoff/sar_checker_150.limits.toml`, and `signoff/sar_checker.toml`
-with the specification's limits. At the 550-cycle vector spacing the
-150 MHz part takes 272.7 kS/s; it also serves a 250 kS/s demodulator with
-the spacing window programmed to 600 cycles. The locked testbench converts
-its vector count to kS/s at 137.5 MHz, so its FIGURE ksps reads 250.0 at
-either grade; the rate of a grade is that count in cycles over the grade's
-period. The figures come from run release-2.2, `make signoff
-SIGNOFF_ARGS=--record` on a clone of depth 1 of 474e81e, which
-rebuilt the level to GDS and judged it at both grades
-(`runs/release_2.2.rst`); the Run column names the check in that run
-(`sign-off` for the command's checks, `own` for one of the project's
-checks in `scripts/`), or another run. Run records are in `runs/`
-(`runs/runs.csv` is the table of runs).
+The released `sar_checker` is revision 2.3 (release 2.3), a drop-in
+replacement for releases 2.0 to 2.2. Its RTL is revision 2.1's, so the
+ports, their behaviour, every latency in cycles and `ID` (0x5A4C0200) are
+unchanged, and it keeps release 2.0's die, pins, supply straps and
+obstructions. The layout is built for 150 MHz (6.666 ns, `axi_clk`
+13.332 ns) and judged at both grades by two configurations:
+`signoff/sar_checker_150.toml` with the locked
+`signoff/sar_checker_150.limits.toml`, and `signoff/sar_checker.toml` with
+the specification's limits. At the 550-cycle vector spacing the 150 MHz
+part takes 272.7 kS/s; it also serves a 250 kS/s demodulator with the
+spacing window programmed to 600 cycles. The locked testbench converts its
+vector count to kS/s at 137.5 MHz, so its FIGURE ksps reads 250.0 at either
+grade; the rate of a grade is that count in cycles over the grade's period.
+The Run column names the check in run release-2.3 (`sign-off` for the
+command's checks, `own` for one of the project's checks in `scripts/`), or
+another run. Run records are in `runs/` (`runs/runs.csv` is the table of
+runs).
 
 | Target (specification) | 150 MHz grade | 137.5 MHz grade | Run | Derivative `sar_checker_m6`, 137.5 MHz (run release-3.0) |
 |---|---|---|---|---|
-| core clock at the slow corner, all modes | 6.666 ns: setup slack +0.158 ns (capture mode, `rst_n` to `s_axi_wready`; functional +0.393 ns) | 7.272 ns: setup slack +0.764 ns (capture mode, same path; functional +0.999 ns) | release-2.2, sign-off `slack` | 7.272 ns: setup slack +0.121 ns (functional and capture, the `u_mat_a` read path; shift +18.99 ns) (sign-off `slack`) |
-| hold, fast corner, every mode | +0.084 ns | +0.084 ns | release-2.2, sign-off `slack` | +0.098 ns (sign-off `slack`) |
-| placed timing within 5% of the period | +0.148 ns (limit -0.333 ns), ideal clocks | +0.754 ns (limit -0.364 ns) | release-2.2, own stage-fill (`3_place_stages.rpt`) | -0.034 ns (limit -0.364 ns), the 512x64 read path with ideal clocks, before the tree's lead (own stage-fill) |
-| AXI4-Lite clock divided from `clk` | 75 MHz (13.332 ns) | 68.75 MHz (14.544 ns) | release-2.2, sign-off `clocks`, `slack` | 68.75 MHz (14.544 ns) (sign-off `clocks`) |
-| scan shift 25 MHz | met | met | release-2.2, sign-off `slack` (shift) | met (sign-off `slack`, shift) |
-| setup uncertainty 220 ps, hold 50 ps, 5% OCV | in every mode | in every mode | release-2.2, sign-off `sdc` | in every mode (sign-off `sdc`) |
-| port budgets (3.3, 3.0, 2.6, 5.8 ns; scan 40%) | met, from the mean clock arrival | met | release-2.2, sign-off `sdc`, `clocks` | met (sign-off `sdc`, `clocks`) |
-| clock insertion at most 2.7 ns, skew within 0.6 ns | 2.196 ns, 0.491 ns (one tree, slow corner, macro pins included) | the same tree | release-2.2, own clock-tree-check | 2.150 ns, 0.447 ns, macro pins included; the 512x64 clock pins lead their capture registers by 0.27 and 0.31 ns (own clock-tree-check) |
-| no register drives more than 32 loads | none over | the same layout | release-2.2, own fanout | none over (own fanout) |
-| register copies from placed timing, with fanout before and after | 89 copies made from placed timing (slack bound 15% of 6.666 ns), every RTL copy placed on its loads (`3_place_copies_final.tsv`) | the same layout | release-2.2, own fanout; placed-copies | 77 copies made from placed timing, 214 RTL copies placed on their loads; three copies farther than 150 um from their loads, each with its reason (own fanout) |
-| read data captured with no logic before the register | 512 of 512 read-data nets are two-pin nets from the memory pin to its capture register | the same layout | release-2.2, counted on the final DEF | 384 of 384 read-data nets are two-pin nets to the capture register (own memory-pins-check) |
-| hold at every memory data input at least 0.075 ns, fast corner | 0.086 ns (`u_wlim` `A_DIN[62]`) to 0.140 ns by memory; input setup 3.02 ns or more at 6.666 ns | the same hold | release-2.2, memory-inputs | 0.100 ns (`u_prod0` `A_DIN[0]`) to 0.113 ns by memory (own memory-pins-check) |
-| every arithmetic stage at least 55% of the period | 77.8% to 89.7% on routed timing, every stage's slack positive | 71.3% to 82.2% | release-2.2, own routed-stage-fill | 79.3% to 88.6% on routed timing, every stage's slack positive (own routed-stage-fill) |
-| power on the workload at most 21.3 mW (the chip's budget) | 19.73 mW | 18.09 mW | release-2.2, sign-off `power`, `goals` | 20.09 mW, memories 5.01 mW (sign-off `power`, `goals`) |
-| static IR drop within 3% per rail | 0.113% fed over the straps; at the stated TopMetal2 feed 0.59% / 0.32% on the workload and 2.61% / 2.69% at the default activity | 0.104%; 0.54% / 0.29% and 2.40% / 2.47% | release-2.2, sign-off `ir`; ir-feed-2.2 | 0.096% fed over the straps; at the stated TopMetal2 feed 0.07% / 0.09% on the workload and 0.64% / 0.68% at the default activity, every rail stack kept (sign-off `ir`; ir-feed-3.0) |
-| 250 kS/s sustained | 272.7 kS/s at 550 cycles a vector (FIGURE ksps 250.0, counted at 137.5 MHz) | 250.0 kS/s (FIGURE ksps) | release-2.2, sign-off `bench` (workload) | 250.0 kS/s (FIGURE ksps) (sign-off `bench`) |
-| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | 512 | release-2.2, sign-off `bench` (workload) | 512 (sign-off `bench`) |
-| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | 8 | release-2.2, sign-off `bench` (trip) | 8 at every point (sign-off `bench`) |
-| results, block sums and trips bit-exact on the workload | 12 of 12 runs of the locked testbench on the RTL and on the synthesized and final netlists, at 6.666 ns | the same, at 7.272 ns | release-2.2, sign-off `bench`, `gatesim` | 12 of 12 runs on the RTL and on the synthesized and final netlists; the clear bench passes (sign-off `bench`, `gatesim`; clear-bench) |
-| coverage at least 90% of lines and branches | 99.3% of lines, 99.1% of branches | the same | release-2.2, sign-off `coverage` | 99.3% of lines, 99.1% of branches (sign-off `coverage`) |
-| mutants | 28 of 30, 20 of 20 in control logic (the fault bench counts as an extra bench) | the same draw | release-2.2, sign-off `mutants` | 29 of 30, 20 of 20 in control logic (sign-off `mutants`) |
-| the layout is the RTL | `equiv` and `rtl` pass | the same | release-2.2, sign-off `equiv`, `rtl` | `equiv` and `rtl` pass (sign-off) |
-| DRC and LVS clean | 0 DRC markers, LVS clean | the same layout | release-2.2, sign-off `drc`, `lvs` | 0 DRC markers, LVS clean (sign-off `drc`, `lvs`) |
-| outline 1.4:1, 53% starting utilization | release 2.0's die 1709.76 x 1220.94 um (2.0875 mm2) and core, kept | the same | release-2.2, own outline-check | its own: die 1640.64 x 1171.80 um (1.9225 mm2, goal 1.91 to 1.97), core at 53.0% and 1.40 from its own synthesis (own outline-check, sign-off `goals`) |
-| drop-in for releases 2.0 and 2.1: die, pins, straps and obstructions | the abstract equals release 2.0's in 265 pins and 629 shapes | the same | release-2.2, own abstract-check | not a drop-in: pins placed anew by interface; its abstract is recorded as its own base, 265 pins and 617 shapes (own abstract-check) |
-| no control output unknown after reset | none unknown, RTL and final netlist | the same netlist | release-2.2, own xprop-check | none unknown, RTL and final netlist (own xprop-check) |
-| scan chains shift through every flip-flop | 8 chains of 450 or 451, one lockup latch | the same | release-2.2, own scan-check | 8 chains of 431 or 432, one lockup latch (own scan-check) |
-| TopMetal2 spacing (TM2.bR) | no TopMetal2 drawn, 0 violations | the same | release-2.2, own topmetal2-check | no TopMetal2 drawn, 0 violations (own topmetal2-check) |
-| spare cells within 150 um of every register | 92 groups of 8 cells; farthest register 141.7 um from a wholly free group | the same | release-2.2, own spare-check, spare-reach, spares-count | 85 groups of 8 cells; farthest register 147.7 um (own spare checks) |
-| cell area against release 2.1's 585,238 um2 (the project's drop-in record) | 599,968 um2 with the spares (+2.5%, explained below) | the same layout | release-2.2, sign-off `placement` | 563,313 um2 with the spares, of a die 7.9% smaller (sign-off `placement`) |
-| global route with no overflow | 0 on the first and on every incremental route, slack-weighted and repaired; about one track to spare (routability check 107%) | the same layout | release-2.2, the flow's `5_1_grt.log` (`runs/global_route_overflow.rst`) | 0 on the first and on every incremental route, every rail stack kept (two cuts wide); routability check 91% (the flow's `5_1_grt.log`; route-margin) |
+| core clock at the slow corner, all modes | 6.666 ns: setup slack +0.160 ns (capture mode, `rst_n` to `s_axi_wready`; functional +0.176 ns, the Hermitian unit's `h_s1` stage) | 7.272 ns: setup slack +0.766 ns (capture mode, same path; functional +0.782 ns) | release-2.3, sign-off `slack` | 7.272 ns: setup slack +0.121 ns (functional and capture, the `u_mat_a` read path; shift +18.99 ns) (sign-off `slack`) |
+| hold, fast corner, every mode | +0.072 ns | +0.072 ns | release-2.3, sign-off `slack` | +0.098 ns (sign-off `slack`) |
+| placed timing within 5% of the period | +0.152 ns (limit -0.333 ns), ideal clocks | +0.758 ns (limit -0.364 ns) | release-2.3, own stage-fill (`3_place_stages.rpt`) | -0.034 ns (limit -0.364 ns), the 512x64 read path with ideal clocks, before the tree's lead (own stage-fill) |
+| AXI4-Lite clock divided from `clk` | 75 MHz (13.332 ns) | 68.75 MHz (14.544 ns) | release-2.3, sign-off `clocks`, `slack` | 68.75 MHz (14.544 ns) (sign-off `clocks`) |
+| scan shift 25 MHz | met | met | release-2.3, sign-off `slack` (shift) | met (sign-off `slack`, shift) |
+| setup uncertainty 220 ps, hold 50 ps, 5% OCV | in every mode | in every mode | release-2.3, sign-off `sdc` | in every mode (sign-off `sdc`) |
+| port budgets (3.3, 3.0, 2.6, 5.8 ns; scan 40%) | met, from the mean clock arrival | met | release-2.3, sign-off `sdc`, `clocks` | met (sign-off `sdc`, `clocks`) |
+| clock insertion at most 2.7 ns, skew within 0.6 ns | 2.185 ns, 0.485 ns (one tree, slow corner, macro pins included) | the same tree | release-2.3, own clock-tree-check | 2.150 ns, 0.447 ns, macro pins included; the 512x64 clock pins lead their capture registers by 0.27 and 0.31 ns (own clock-tree-check) |
+| no register drives more than 32 loads | none over | the same layout | release-2.3, own fanout | none over (own fanout) |
+| register copies from placed timing, with fanout before and after | 109 copies made from placed timing (slack bound 15% of 6.666 ns), every RTL copy placed on its loads; two timing copies' originals and four write-mask copies farther than 150 um from their loads, each with its reason | the same layout | release-2.3, own fanout; placed-copies | 77 copies made from placed timing, 214 RTL copies placed on their loads; three copies farther than 150 um from their loads, each with its reason (own fanout) |
+| read data captured with no logic before the register | 512 of 512 read-data nets are two-pin nets from the memory pin to its capture register | the same layout | release-2.3, own memory-pins-check | 384 of 384 read-data nets are two-pin nets to the capture register (own memory-pins-check) |
+| hold at every memory data input at least 0.075 ns, fast corner | 0.098 ns (`u_prod1` `A_DIN[1]`, `u_wlim` `A_DIN[29]`) to 0.153 ns by memory | the same hold | release-2.3, own memory-pins-check | 0.100 ns (`u_prod0` `A_DIN[0]`) to 0.113 ns by memory (own memory-pins-check) |
+| every arithmetic stage at least 55% of the period | 82.9% to 92.5% on routed timing, every stage's slack positive | 75.9% to 84.8% | release-2.3, own routed-stage-fill | 79.3% to 88.6% on routed timing, every stage's slack positive (own routed-stage-fill) |
+| power on the workload at most 21.3 mW (the chip's budget) | 19.25 mW (2.2: 19.73) | 17.65 mW (2.2: 18.09) | release-2.3, sign-off `power`, `goals` | 20.09 mW, memories 5.01 mW (sign-off `power`, `goals`) |
+| static IR drop within 3% per rail | 0.071% fed over the straps; at the stated TopMetal2 feed 0.095% / 0.174% on the workload and 1.624% / 0.959% at the default activity, every rail stack kept (2.2: 2.61% / 2.69%) | 0.065%; 0.087% / 0.160% and 1.495% / 0.879% | release-2.3, sign-off `ir`; ir-feed | 0.096% fed over the straps; at the stated TopMetal2 feed 0.07% / 0.09% on the workload and 0.64% / 0.68% at the default activity, every rail stack kept (sign-off `ir`; ir-feed-3.0) |
+| every rail via stack kept (this revision) | 9,662 of 9,662 crossings of a rail with a strap of its net carry a two-cut stack | the same layout | release-2.3, own rail-stacks-check | 9,317 of 9,317 (own rail-stacks-check) |
+| 250 kS/s sustained | 272.7 kS/s at 550 cycles a vector (FIGURE ksps 250.0, counted at 137.5 MHz) | 250.0 kS/s (FIGURE ksps) | release-2.3, sign-off `bench` (workload) | 250.0 kS/s (FIGURE ksps) (sign-off `bench`) |
+| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | 512 | release-2.3, sign-off `bench` (workload) | 512 (sign-off `bench`) |
+| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | 8 | release-2.3, sign-off `bench` (trip) | 8 at every point (sign-off `bench`) |
+| results, block sums and trips bit-exact on the workload | 12 of 12 runs of the locked testbench on the RTL and on the synthesized and final netlists, at 6.666 ns | the same, at 7.272 ns | release-2.3, sign-off `bench`, `gatesim` | 12 of 12 runs on the RTL and on the synthesized and final netlists; the clear bench passes (sign-off `bench`, `gatesim`; clear-bench) |
+| coverage at least 90% of lines and branches | 99.3% of lines, 99.1% of branches | the same | release-2.3, sign-off `coverage` | 99.3% of lines, 99.1% of branches (sign-off `coverage`) |
+| mutants | 28 of 30, 20 of 20 in control logic (the fault bench counts as an extra bench) | the same draw | release-2.3, sign-off `mutants` | 29 of 30, 20 of 20 in control logic (sign-off `mutants`) |
+| the layout is the RTL | `equiv` and `rtl` pass | the same | release-2.3, sign-off `equiv`, `rtl` | `equiv` and `rtl` pass (sign-off) |
+| DRC and LVS clean | 0 DRC markers, LVS clean | the same layout | release-2.3, sign-off `drc`, `lvs` | 0 DRC markers, LVS clean (sign-off `drc`, `lvs`) |
+| outline 1.4:1, 53% starting utilization | release 2.0's die 1709.76 x 1220.94 um (2.0875 mm2) and core, kept | the same | release-2.3, own outline-check | its own: die 1640.64 x 1171.80 um (1.9225 mm2, goal 1.91 to 1.97), core at 53.0% and 1.40 from its own synthesis (own outline-check, sign-off `goals`) |
+| drop-in for releases 2.0 to 2.2: die, pins, straps and obstructions | the abstract equals release 2.0's in 265 pins and 629 shapes | the same | release-2.3, own abstract-check | not a drop-in: pins placed anew by interface; its abstract is recorded as its own base, 265 pins and 617 shapes (own abstract-check) |
+| no control output unknown after reset | none unknown, RTL and final netlist | the same netlist | release-2.3, own xprop-check | none unknown, RTL and final netlist (own xprop-check) |
+| scan chains shift through every flip-flop | 8 chains of 452 or 453, one lockup latch | the same | release-2.3, own scan-check | 8 chains of 431 or 432, one lockup latch (own scan-check) |
+| TopMetal2 spacing (TM2.bR) | no TopMetal2 drawn, 0 violations | the same | release-2.3, own topmetal2-check | no TopMetal2 drawn, 0 violations (own topmetal2-check) |
+| spare cells within 150 um of every register | 88 groups of 8 cells; farthest register 143.2 um from a wholly free group | the same | release-2.3, own spare-check, spare-reach, spares-count | 85 groups of 8 cells; farthest register 147.7 um (own spare checks) |
+| cell area with the spares at most 592,000 um2 (2.2: 599,968) | 587,319 um2 with the spares | the same layout | release-2.3, sign-off `placement` | 563,313 um2 with the spares, of a die 7.9% smaller (sign-off `placement`) |
+| global route with no overflow | 0 on the first and on every incremental route, slack-weighted and repaired, every rail stack kept (two cuts wide); about one track to spare (routability check 104%, two gcell edges short of tracks in the middle gap) | the same layout | release-2.3, the flow's `5_1_grt.log` (`runs/global_route_overflow.rst`) | 0 on the first and on every incremental route, every rail stack kept (two cuts wide); routability check 91% (the flow's `5_1_grt.log`; route-margin) |
 
-Cells: 30,041 after synthesis at 6.666 ns (29,690 at 7.272 ns for release
-2.1). Cell area 599,968 um2 with the spares, against release 2.1's 585,238
-um2 (+2.5%): sizing at 6.666 ns adds 5,454 um2 (run flow150-2.1), and the
-repair at global route, which sizes up cells on the router's pessimistic
-estimates, about 8,900 um2 more (run grt22-td, `runs/speed_150.rst`). The
-spares grow from 87 to 92 groups with the register spread.
+Cells: 30,041 after synthesis at 6.666 ns, 40,741 placed with the spares.
+Cell area 587,319 um2 with the spares, against revision 2.2's 599,968 um2
+(-2.1%): the fitted estimate left the repair at global route nothing to
+size up, the looser placement that every rail stack needs cost about
+2,100 um2 more, and the stage's power recovery took 5,900 um2 back
+(`runs/release_2.3.rst`).
 
 ## Releases
 
 | Release | Commit | Layout | How to build it | Record |
 |---|---|---|---|---|
+| 2.3 | 232d41c | revision 2.3 of `sar_checker`: revision 2.2's RTL placed and routed again with every rail via stack kept, the fitted global-route estimate and power recovery at global route, in release 2.0's outline, pins and straps, signed off at 150 and 137.5 MHz; the derivative as in release 3.0 | `scripts/release_run.sh` (`make signoff`, `make`, `make LEVEL=sar_checker_m6`) | `runs/release_2.3.rst`, `runs/global_route_overflow.rst`, `runs/grt_correlation.rst` |
 | 3.0 | ec68cfe | the six-memory derivative `sar_checker_m6` (change C3, files in `rtl/m6/` chosen by `design_m6.json`) in its own outline and pins at 137.5 MHz; `sar_checker` as in release 2.2 | `make signoff`, `make`, `make LEVEL=sar_checker_m6` | `runs/release_3.0.rst`, `runs/grt_correlation.rst` |
 | 2.2 | 474e81e | revision 2.2: revision 2.1's RTL placed and routed again at 150 MHz in release 2.0's outline and pins, signed off at 150 and 137.5 MHz | `make signoff`, `make` | `runs/release_2.2.rst`, `runs/speed_150.rst`, `runs/global_route_overflow.rst` |
 | 2.1 | 117f584 | revision 2.1: C2 (clock gating) in `rtl/`, placed and routed again in release 2.0's outline and pins | `make signoff`, `make` on a clone of depth 1 | `runs/release_2.1.rst`, `runs/power_2.0.rst`, `runs/global_route_overflow.rst` |
@@ -121,8 +127,9 @@ spares grow from 87 to 92 groups with the register spread.
 
 Each release builds from its commit in a clean checkout with an empty
 `build/`, by the commands in the table (a full clone for 1.2, whose build
-reads release 1.1's RTL from the history). Releases 3.0, 2.2, 2.1, 2.0 and
-1.2.1 build on a clone of depth 1 of their commits. Release 2.2 is built
+reads release 1.1's RTL from the history). Releases 2.3, 3.0, 2.2, 2.1, 2.0
+and 1.2.1 build on a clone of depth 1 of their commits; release 2.3 was
+built by `scripts/release_run.sh` as the procedure below describes. Release 2.2 is built
 from 474e81e as its release run built it:
 
     git init r22 && cd r22
@@ -174,26 +181,54 @@ fixed.
 
 ## Status
 
-Release 3.0 signs off the derivative `sar_checker_m6` and judges
-`sar_checker` again. On a clone of depth 1 of ec68cfe (run release-3.0):
-`make signoff SIGNOFF_ARGS=--record` (39 min 40 s) gave SIGNOFF PASS for
-`sar_checker_m6` and for `sar_checker` (30 checks each, the power goal
-among them), every own check of both levels passed (for the derivative the
-memory-pin check and the abstract check against its own base among them),
-and the empty change left each layout as it was. Its first configuration,
-`sar_checker_150`, ended in SIGNOFF ERROR: a sign-off process of the
-stopped run before it (release-3.0b) was still writing into the same output
-folder. That configuration's `--record` run on its own in the same build
-gave SIGNOFF PASS (30 checks, its recorded figures unchanged), on a layout equal to release 2.2's in 18 of 18 files. `signoff run ... --release` gave SIGNOFF PASS for all
-three configurations (31 checks each; faults 13 of 13 for the derivative,
-12 of 12 for each grade; record 18 of 18), `make views-check` passed for
-both levels (`sar_checker` against `eco/release_2.2.sha256`, 18 of 18 files;
-the derivative against `eco/release_3.0_m6.sha256`, 16 of 16), and
-`make ir-feed LEVEL=sar_checker_m6` passed. `signoff/pending` is empty.
-Against release 2.2 at 137.5 MHz, the derivative has a die 7.9% smaller
-(1.9225 mm2), 563,313 um2 of cells against 599,968, setup slack +0.121 ns
-against +0.764 ns (its worst path is the 512x64 read), hold +0.098 ns, and
-draws 20.09 mW against 18.09 (`runs/release_3.0.rst`).
+Release 2.3 signs off revision 2.3 of `sar_checker` and judges the
+derivative again. On a clone of depth 1 of 232d41c with an empty build
+folder and HOME, started by `scripts/release_run.sh` with no process of an
+earlier run alive (run release-2.3, `runs/release_2.3.rst`):
+`make signoff SIGNOFF_ARGS=--record` (59 min 20 s, exit 0) gave SIGNOFF
+PASS for `sar_checker_150`, `sar_checker` and `sar_checker_m6` (29 checks
+each, the power goal and the fault injection among them), every own check
+of both levels passed (the rail via stacks, the memory pins and the
+abstract checks among them), and the empty change left each layout as it
+was. `signoff run ... --release` gave SIGNOFF PASS for all three
+configurations (30 checks each; faults 12 of 12 at either grade and 13 of
+13 for the derivative; record 18 of 18). `make views-check` passed for both
+levels, the layout and views of `sar_checker` equal to
+`eco/release_2.3.sha256` in 18 of 18 files and the derivative's to
+`eco/release_3.0_m6.sha256` in 16 of 16, and `make abstract-check` passed
+for both. `make ir-feed` passed at both grades and for the derivative.
+`signoff/pending` is empty.
+
+Against revision 2.2, revision 2.3 keeps all 1,026 rail via stacks that
+2.2 left bare (9,662 of 9,662 crossings carry a two-cut stack), its cell
+area fell from 599,968 to 587,319 um2 and its workload power from 19.73 to
+19.25 mW at 150 MHz (18.09 to 17.65 mW at 137.5 MHz), and the drop at the
+stated feed at the default activity from 2.61% / 2.69% to 1.62% / 0.96% at
+150 MHz. The worst setup slack at 150 MHz is +0.160 ns on the same
+capture-mode path as in revision 2.2 (+0.158 ns); the functional slack fell
+from +0.393 to +0.176 ns, since the power recovery spends slack that
+sign-off did not need, and hold from +0.084 to +0.072 ns. Every route of
+the global-route stage is at 0 overflow.
+
+Caveats of revision 2.3's figures:
+
+- The global route is at 0 with about one track to spare: trials one step
+  away in density ended one to seven tracks over, and the result turns on
+  a track or two with any small change; the router's routability check
+  reads 104% in the middle gap, with two gcell edges short of tracks
+  (revision 2.2: 107%, none short; `runs/global_route_overflow.rst`,
+  Revision 2.3).
+- The power recovery at global route sizes cells down until 0.1 ns of
+  setup slack stays on the estimate; the estimate reads within 0.003 ns of
+  extraction on average (stdev 0.063 ns, `runs/grt_correlation.rst`), and
+  the worst functional slack at 150 MHz is +0.176 ns.
+- The funnel below the middle gap and the channel mouths have no rows, so
+  51 fewer rail crossings exist than in revision 2.2's grid; every rail
+  that remains keeps every stack.
+- The block's abstract keeps release 2.0's pins, straps and obstructions,
+  but its antenna figures, Liberty values and written constraints are new;
+  the top must read them again (`doc/integration.rst`, What the top must
+  read again).
 
 Caveats of the derivative's figures, and its known weaknesses
 (`runs/release_3.0.rst`, `doc/verification.rst`):
@@ -217,15 +252,13 @@ Caveats of the derivative's figures, and its known weaknesses
   the router's routability check reads 91% (2.2: 107%).
 - The drop at the default activity (0.64% / 0.68% at 126.9 mW) comes from a
   default activity that propagates to far less than on the trial before the
-  word flags (221 mW); why it fell so far was not analysed.
+  word flags (221 mW): the fall lies in channel B's products, where
+  synthesis paired the vector with the flagged eigenvector words
+  (`runs/power_default_activity.rst`).
 - Three register copies stand more than 150 um from their loads, each
   with a reason: two are originals that the layout's copy stage left with
   1.7 to 1.9 ns of slack far from the loads they kept; the stage was left
   as it is.
-- `sar_checker`'s Liberty views keep the model writer's default joint-input
-  timing, so that they stay as released: 11 or 12 of their hold tables per
-  corner are 0.7 to 4.4 ps pessimistic; the derivative's are written with
-  each gate input timed on its own (`doc/integration.rst`).
 - A mutant that holds one of the channels' word flags at 1 or one of the
   clock gates open costs only power and no test can catch it; neither was
   drawn. The mutant that drops the sequence cause from the start refusal
@@ -238,55 +271,32 @@ Caveats of the derivative's figures, and its known weaknesses
   on. Its wire values at global route were fitted on release 2.2's layout
   (`runs/grt_correlation.rst`).
 
-Release 2.2 is signed off at both grades. On a clone of depth 1 of
-474e81e (run release-2.2): `make signoff SIGNOFF_ARGS=--record` gave
-SIGNOFF PASS for both configurations (30 checks each, the power goal among
-them) with every own check passing at both grades, the abstract check
-among them, and an empty change leaving the layout as it was (38 min 10 s);
-`signoff run signoff/sar_checker_150.toml --release` gave SIGNOFF PASS (31
-checks, the 12 faults and the 18 recorded figures among them; 9 min 32 s),
-and so did `signoff run signoff/sar_checker.toml --release` (31 checks; 9 min 22 s);
-and `make views-check` passed, with the layout and the views of both grades
-equal to `eco/release_2.2.sha256` in 18 files of 18 (5 min 22 s).
-`signoff/pending` is empty. Against release 2.1 at 137.5 MHz, setup slack
-rose from +0.503 to +0.764 ns, hold fell from +0.091 to +0.084 ns, power
-rose from 17.72 to 18.09 mW and cell area from 585,238 to 599,968 um2; at
-150 MHz the block has +0.158 ns of setup slack and draws 19.73 mW
-(`runs/release_2.2.rst`).
+Release 2.2 (474e81e) and release 3.0 (ec68cfe) were signed off by their
+own release runs (`runs/release_2.2.rst`, `runs/release_3.0.rst`), and each
+builds from its commit as the table above says.
 
-Caveats of the figures above:
+Known misses and weaknesses of both levels (`doc/verification.rst`,
+`runs/release_2.3.rst`, `runs/release_3.0.rst`):
 
+- Surviving mutants: in `sar_checker`'s draw, a select bit of the host
+  read register's target stuck at 1 (`rtl/mem_access.sv`) and the inverted
+  clock at input slot 1's clock gate, which also survives in the
+  derivative's draw; neither changes a port. A mutant that holds one of
+  the clock gates open (both levels) or one of the derivative's word flags
+  at 1 costs only power, so no test can catch it; neither was drawn.
+- The mutant that drops the sequence cause from the start refusal is caught
+  only by the fault bench, an extra bench that does not count at a release
+  and that the gate-level simulations do not run, in both levels. The
+  testbench is locked, so this stays as it was.
 - The memories' fast view is characterized at -55 C against the cells'
   -40 C, and the fast-corner hold figures rest on that mix.
 - The memories are the kit's black boxes in DRC and LVS, and density was
   not checked; metal fill is left to the top level.
-- The sign-off's rtl check rests 445 of 13,411 compare points on random
-  cycles, not on a proof.
-- The global route is clear with about one track to spare: trials one
-  change away ended one or two tracks over (`runs/global_route_overflow.rst`).
-- The drop at the stated feed at the default activity (238 mW at 150 MHz)
-  is 2.61% / 2.69% with the flow's resistances, about 0.3% inside the 3%
-  limit. The rail stacks that revision 2.1 left bare below the stack
-  corners and over the Hermitian operands are still bare: three trials
-  that restored them where the drop peaks each left one or two tracks of
-  overflow (`runs/global_route_overflow.rst`, Revision 2.2).
-- The repair at global route sizes up cells on the router's estimates,
-  which read about 0.6 ns pessimistic here: it adds about 8,900 um2 and
-  0.27 mW for no sign-off slack (`runs/speed_150.rst`).
-- The power figures are the workload's, on the locked testbench. A mutant
-  that holds one of revision 2.1's clock gates open costs only power, so no
-  test can catch it.
-- The block's abstract keeps release 2.0's pins, straps and obstructions,
-  but its antenna figures and timing views are new; the top must read
-  them again (`doc/integration.rst`).
-
-Known misses and weaknesses (`doc/verification.rst`):
-
-- Two mutants of the default draw survive, and neither changes a port.
-- The mutant that drops the sequence cause from the start refusal is caught
-  only by the fault bench, an extra bench that does not count at a release
-  and that the gate-level simulations do not run. The testbench is locked,
-  so this stays as it was.
+- The sign-off's `rtl` check rests some compare points on random cycles,
+  not on a proof (441 of 13,330 in `sar_checker`, 448 of 12,398 in the derivative).
+- The power figures are the workload's, on the locked testbench. The
+  default activity of the drop check is a stress case whose power depends
+  on how the held test inputs propagate (`runs/power_default_activity.rst`).
 - The seeded mutant draws of release 2.0 left survivors; nine were analysed
   as unreachable or unsettled, and the rest are listed but not analysed.
 - Runs from random and all-ones register start states were not repeated
