@@ -488,7 +488,8 @@ Rail via stacks
 
 Each Metal1 rail joins every TopMetal1 strap of its net that crosses it
 through a via stack up to the strap, ``LEVEL_RAIL_VIA_COLUMNS`` cuts wide
-(two on the derivative, three on ``sar_checker``). ``make
+(two on both levels since revision 2.3; three on ``sar_checker`` until
+revision 2.2). ``make
 rail-stacks-check`` (``scripts/check_rail_stacks.py``) reads the supply
 wiring of the final DEF, finds every such crossing and counts the stacks
 there, with the cut columns of each of their five vias. It passes only if
@@ -540,6 +541,12 @@ of ``eco/release_2.2.sha256`` and ``eco/release_3.0_m6.sha256``:
      - 8,687
      - 1,026
      - FAIL
+   * - ``sar_checker`` 2.3, placed and final (run release-2.3)
+     - 2
+     - 4,826 / 4,836
+     - 9,662
+     - 0
+     - PASS
 
 The stack removed from the copy (``tests/faults/remove_rail_stack.py``,
 the stack nearest the middle of the die) was named by the check at
@@ -547,14 +554,16 @@ the stack nearest the middle of the die) was named by the check at
 revision 2.2 removes on purpose (``flow/rail_stacks.tcl`` and
 ``flow/operand_stacks.tcl``). The flow's logs of that build print 398
 removed at the floorplan and 628 more after global placement, which agrees
-exactly with the counts above. The own checks of ``sar_checker`` therefore
-fail on this check until its rails keep every stack.
+exactly with the counts above. Revision 2.3 keeps every stack and passes;
+its rails cross their straps 51 times fewer than revision 2.2's, where the
+wider funnel and the channel mouths have no rows.
 
 ``make rail-stacks-placed-check`` runs the check on the placed DEF in a few
 seconds. It first removes the stack nearest the middle of the die from a
 copy and requires the check to fail with exactly that place missing, then
-requires a pass on the placed DEF itself. It is not part of ``flow-ci``
-while ``sar_checker`` thins its stacks.
+requires a pass on the placed DEF itself. ``flow-ci`` runs it for both
+levels, so CI sees it fail on the copy and pass on the layout at every
+landing.
 
 Checks at both grades
 ---------------------
