@@ -58,8 +58,9 @@ at the specification's 137.5 MHz. Every stage that reads timing therefore
 works to 6.666 ns: synthesis, the register copies' slack bound (15% of the
 period, 1.0 ns), placement and tree repair, the global route's repair and
 the hold repair after routing. Nothing else in this document changes with
-the grade. The floorplan, pins, rail zones, channels and the way the tree
-is built are those of revision 2.1.
+the grade. The floorplan, pins, channels and the way the tree is built are
+those of revision 2.1. Revision 2.3 keeps every rail via stack in place of
+revision 2.1's rail zones (section Power grid).
 
 Closing at 6.666 ns took sizing and buffering alone (``runs/speed_150.rst``).
 On revision 2.1's layout timed at that period the ``h_s1`` and ``b_s1``
@@ -1194,12 +1195,13 @@ die holds 44 ``VDD`` and 43 ``VSS`` straps. Every Metal4 supply bar of the
 six memories has a via (68 ``VSS!``, 68 ``VDD!`` and 64 ``VDDARRAY!`` bars
 each). These figures are those of run rebuild-m6-3.0b.
 
-Every rail keeps its via stack under every strap pair. The zones of
-``sar_checker`` that thin the stacks were cut where its global route
-overflowed, at the middle gap and the stack corners and over the operand
-cells. The derivative has no stacked memories and no gap that carries
-nets, so it keeps the full set of stacks and the short rail spans between
-them. The final DEF holds 4,653 stacks on ``VDD`` and 4,664 on ``VSS``.
+Every rail keeps its via stack under every strap pair. Revisions 2.0 to
+2.2 of ``sar_checker`` thinned the stacks in zones where their global route
+overflowed, at the middle gap, the stack corners and over the operand
+cells; revision 2.3 keeps them all. The derivative has no stacked memories
+and no gap that carries nets, so it keeps the full set of stacks and the
+short rail spans between them without the funnels and keep-outs that
+``sar_checker`` needs. The final DEF holds 4,653 stacks on ``VDD`` and 4,664 on ``VSS``.
 
 The derivative's rail stacks are two cuts wide (``RAIL_VIA_COLUMNS = 2``,
 commit c815f17), 0.61 um on Metal2 and Metal4 against 1.02 um for the three
@@ -1328,10 +1330,11 @@ Against sar_checker's floorplan
      - fixed where release 2.0 put them, above and below the side columns
      - placed by interface below the columns and along the south edge
    * - Rail stacks
-     - three cuts wide, thinned in zones where the route overflowed
+     - two cuts wide, all kept (three cuts, thinned in zones, until
+       revision 2.2)
      - two cuts wide, all kept
    * - Placement density
-     - 0.60
+     - 0.52 (0.60 until revision 2.2)
      - 0.50, for the tracks under strap pairs
    * - Memory lead after the tree
      - not checked
