@@ -388,7 +388,7 @@ without a clock. In test mode the reset pins bypass the synchronizers.
      - Minimum low time
      - What it does alone
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 6 ``clk`` cycles (3 ``axi_clk`` cycles)
      - Clears the core and starts the memory clear (256 cycles in
        ``sar_checker``, 512 in the derivative, section Six-memory
        derivative). ``trip`` rises at once. A host transfer waiting on the
@@ -400,12 +400,14 @@ without a clock. In test mode the reset pins bypass the synchronizers.
        accepted is carried out without a response. The core keeps running
        and checking.
 
-The resets need no order, and either may be asserted alone, but the core
-reset is required after test mode. Each takes effect up to two ``axi_clk``
-edges after its pin falls and ends two ``axi_clk`` edges after it rises. The
-block bounds each reset input by one ``clk`` period of the grade (6.666 ns
-or 7.272 ns) from its pin to the synchronizer and checks no hold on it, so
-the top may drive them from an asynchronous source.
+The resets need no order, and either may be asserted alone. After test mode
+both resets are required, because the AXI4-Lite slave's flip-flops are on a
+scan chain and only ``s_axi_aresetn`` clears them. Each reset takes effect at
+the second or third ``axi_clk`` edge after its pin falls, and ends at the
+second or third edge after it rises. The block bounds each reset input by
+one ``clk`` period of the grade (6.666 ns or 7.272 ns) from its pin to the
+synchronizer and checks no hold on it, so the top may drive them from an
+asynchronous source.
 
 The AXI4-Lite ready outputs are gated by the core's synchronized reset
 (``s_axi_awready = (state == WRITE) & ~aw_held & core_rst_n``), so that no

@@ -186,8 +186,8 @@ offered once the core reset has ended. The AXI4-Lite
 protection signals are not ports, and every access is treated alike.
 
 Each reset acts through its two-stage synchronizer on ``axi_clk``, so it
-takes effect up to two ``axi_clk`` edges after the port falls and ends two
-``axi_clk`` edges after the port rises. The same lag applies to
+takes effect at the second or third ``axi_clk`` edge after the port falls,
+and ends at the second or third edge after it rises. The same lag applies to
 ``bs_valid`` and to every other output that is low during a reset. "While a reset is asserted" and "after a reset ends" refer to
 that synchronized reset. A transfer offered in the first cycle after the
 port rises waits, with its ready low, until the reset has ended inside.
@@ -230,7 +230,8 @@ two halves of ``u_mat_a``, addresses 0 to 255 and 256 to 511, and
 Memory windows are read and written only while the checker is stopped. An
 access while the checker runs or is stopping ends with SLVERR, changes
 nothing and reads 0. An access during the memory clear after the core reset
-is held until the clear has finished, and then takes effect.
+is held until the clear has finished, then carried out, and answered within
+8 ``clk`` cycles of the clear's end.
 
 Registers
 ~~~~~~~~~
@@ -248,8 +249,9 @@ Registers
      - ``ID``
      - RO
      - 0x5A4C0200
-     - block identifier: bits 31:16 0x5A4C, bits 15:8 the major and bits
-       7:0 the minor revision (0x0200 is revision 2.0)
+     - block identifier: bits 31:16 0x5A4C, bits 15:0 the revision of this
+       interface (0x0200 for 2.0), which later revisions and the derivative
+       keep
    * - 0x3004
      - ``CTRL``
      - RW
@@ -309,13 +311,15 @@ Registers
      - vectors started since the run began, 32 bits
 
 Bits that are not listed read 0 and are ignored on write. A write to a
-read-only register ends with OKAY and changes nothing. ``CTRL`` reads back
-1 while the checker runs. The spacing checks
+read-only register ends with OKAY and changes nothing. ``CTRL`` reads 1
+while ``STATUS`` bit 0 (running) is set, and 0 otherwise, stopping included.
+The spacing checks
 use ``MIN_SPACING`` and ``MAX_SPACING`` as written, so a ``MIN_SPACING`` above
 ``MAX_SPACING`` makes every vector early or missed. The missed-vector timer
 runs only while the checker runs, not while it stops. ``BSUM_COUNT`` counts
-the vectors of the current block that have started; it returns to 0 when the
-vector that completes a block starts. ``STATUS`` bit 1
+the vectors of the current block whose sums have been written. It steps at
+edge R(31) + 15 of each vector, and returns to 0 there for the vector that
+completes a block. ``STATUS`` bit 1
 reads 1 after reset, while the clear runs, and ``STATUS`` bit 2 reads 1 until
 the clear has finished.
 
@@ -381,7 +385,8 @@ Where requests meet
      - cannot meet, because host memory accesses are refused with SLVERR
        while the checker runs or is stopping
    * - Host memory access during the clear
-     - held until the clear has finished, then carried out
+     - held until the clear has finished, then carried out, and answered
+       within 8 ``clk`` cycles of the clear's end
    * - Clear of a cause against a new cause of that kind in the same cycle
      - the bit stays set
    * - Clear of one cause against another cause in the same cycle
@@ -390,6 +395,12 @@ Where requests meet
      - write first, then read
    * - Two writes to the same register
      - carried out in the order of their responses
+   * - Register access against a run start, a refusal or a clear
+     - A register access is decided at the ``clk`` edge after the
+       ``axi_clk`` edge of its last handshake (AW and W, or AR), and its
+       response is offered from the next ``axi_clk`` edge. A write with a
+       strobe other than 1111 never reaches the core, and its SLVERR is
+       offered from the edge of its last handshake.
    * - Config write against a run start
      - one transfer at a time, so a config write before the start takes
        effect and one after it ends with SLVERR
@@ -417,14 +428,18 @@ Where requests meet
      - A (index 2p) before B (index 2p + 1)
    * - ``rst_n`` during a host transfer
      - A transfer waiting on the core ends with SLVERR and changes nothing.
-       A transfer that has been answered stands, but the core reset then
-       returns registers to their defaults and clears the memories.
+       A write of which only the address or only the data had been taken
+       when the core reset acts ends with SLVERR once the rest has been
+       taken, and changes nothing. A transfer that has been answered stands,
+       but the core reset then returns registers to their defaults and
+       clears the memories.
    * - ``s_axi_aresetn`` during a host transfer
      - A write whose address and data were both accepted is carried out,
        without a response. A read is dropped.
    * - ``rst_n`` during a block-sum transfer
      - ``bs_valid`` falls with the core reset, and the sums in the queue are
        lost
-   * - Any access in the first cycle after a reset ends
-     - Register accesses are served at once. Memory accesses wait for the
-       clear after a core reset.
+   * - Any access in the first cycle after a reset
+     - Register accesses are served at once, as if offered in the first
+       cycle after the reset ends. Memory accesses wait for the clear after
+       a core reset.

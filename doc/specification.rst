@@ -79,7 +79,9 @@ Number formats
 
 An all-zero word fails odd parity. The host writes whole fields, parity
 included, so a parity failure also covers the write path. Every field that is
-read is checked, spare fields included.
+read is checked, spare fields included. A field that fails parity is still
+used as read (bits 14:0), so the point's results and block sums follow the
+formulas.
 
 We keep one parity bit per field because parity checking is an efficient
 and widely used code for concurrent error detection (P. Luo, C. Li and
@@ -171,9 +173,17 @@ components, the folded coefficients are
 with Q(i,j) = sum over e of w(e) v(e,i) conj(v(e,j)) / 2^28. Channel A then
 sums c(k) h(k) at 2^-11 of the signal scale and channel B sums w m at 2^-12
 of it, and the factor of two in the folding makes the two accumulators equal
-up to rounding. The reference model makes both memory images from one
-source. A VOP of higher rank is outside this specification, and it trips as a
-mismatch.
+up to rounding. Where nothing saturates, the rounding of c(k), h(k), the
+projections and the magnitudes bounds their difference, in accumulator
+units, to
+
+.. code-block:: none
+
+   |acc_a - acc_b| <= 0.5 sum|h(k)| + 0.5 sum|c(k)| + 4.5 sum|w(e)| + 16
+
+``TOL_ABS`` and ``TOL_REL`` must cover this bound at the programmed shift.
+The reference model makes both memory images from one source. A VOP of
+higher rank is outside this specification, and it trips as a mismatch.
 
 Results
 ~~~~~~~
@@ -265,6 +275,11 @@ LANES is the sizing parameter and is 4. Cycles per point are 64/LANES, so
 only 4 finishes a vector in 512 cycles and keeps up with 250 kS/s at
 137.5 MHz.
 
+At LANES = 2 every figure set by the point time doubles: 32 cycles a point,
+1,024 a vector, S = max(L + 40, S_prev + 1024), R(p) = S + 32p + 32, a pair
+of sums every 32 cycles and 62 cycles of ``bs_ready`` low from an empty
+queue. The trip latency stays 8.
+
 The plan estimated 31,000 placed cells. Synthesis of the block at LANES = 4
 counts 29,594 cells (26,459 without buffers, inverters and ties, 3,504
 flip-flops, 47 clock gates), and the routed layout holds 36,157 placed
@@ -300,7 +315,9 @@ discard the vector's beats.
        or missing on channel 7, ``dm_valid`` low before channel 7, or a beat
        with a channel other than 0 when no vector is being received. The
        unit discards the offending beat, even one with channel 0, and then
-       ignores beats until the next channel 0.
+       ignores beats until the next channel 0. A channel-0 beat with
+       ``dm_last`` high, taken when no vector is being received, is a first
+       beat: it is malformed, and it sets the reference unless it is early.
    * - early
      - A first beat that arrives while the previous vector has not yet
        started, or fewer than ``MIN_SPACING`` cycles after the previous
@@ -316,6 +333,8 @@ send a vector. The missed-vector timer counts cycles from that first beat, from
 the start of the run, or from its own last expiry. When it reaches
 ``MAX_SPACING`` + 1 with no first beat, the missed cause is set and the timer
 starts again. A first beat at a spacing of exactly ``MAX_SPACING`` is on time.
+A first beat at a spacing of ``MAX_SPACING`` + 1 is late: the missed cause is
+set at that edge, and the vector is still taken and sets the reference.
 
 A vector is accepted when its eighth beat is taken and nothing was wrong with
 it. The input register then holds it until the vector starts.
@@ -404,6 +423,13 @@ point p is at R(p) + 3 and both results are registered at R(p) + 6.
        ``trip`` register
      -
 
+The input unit's causes latch and raise ``trip`` 2 cycles after the
+offending beat (for a gap, the edge that took no beat) or the expiry. A
+parity failure does so 3 cycles after the failing word is read (2 for a
+limit word), so by R(p) + 6 for the channels' reads and by R(p) + 12 for the
+block-sum unit's reads of point p. A word read by the flush on stop latches
+its cause 4 cycles after the read, while ``trip`` is already high.
+
 Memories
 --------
 
@@ -474,7 +500,8 @@ Writing 0 while running stops it. The checker then
   with ``bs_last`` on the last,
 
 and then reports stopped, once every sum has been taken from the queue and
-the Hermitian unit is idle. If the safety controller never takes the sums,
+the Hermitian unit is idle. The flush sends one sum every 4 cycles while the
+queue has room. If the safety controller never takes the sums,
 the checker stays in the stopping state. ``trip`` is high from the stop
 request on.
 
@@ -522,7 +549,7 @@ pin rises without a clock.
      - Minimum low time
      - What it does alone
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 6 ``clk`` cycles (3 ``axi_clk`` cycles)
      - Clears the core on ``clk``: input unit, channels, comparator causes
        (cleared, with ``trip`` held high through reset), block sums, registers to their
        defaults, and starts the memory clear. ``trip`` rises at once. A host
@@ -534,15 +561,16 @@ pin rises without a clock.
        accepted before the reset is carried out by the core, but its
        response is not given. The core keeps running and checking.
 
-The minimum lengths cover two edges of ``axi_clk``, so that each side sees
-the other's reset.
+At its minimum length ``rst_n`` lets the core reset act at least one ``clk``
+cycle before the pin releases the ``trip`` register's set, so ``trip`` stays
+high.
 
 The trip output is fail-safe. Each cause sets its own sticky bit in
 ``TRIP_CAUSE``. The host clears a bit by writing 1 to it, which acts as a
 pulse of exactly one ``clk`` cycle. A cause present in the cycle of its
 clear stays set. ``trip`` is the OR of the sticky bits, of reset and of the
 stopping or stopped state. In test mode the pin is forced high (``trip``
-register OR ``test_mode``), and the core reset is required after test mode.
+register OR ``test_mode``). After test mode both resets are required.
 
 .. list-table::
    :header-rows: 1

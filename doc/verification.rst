@@ -480,7 +480,7 @@ no delays, through ``make own-checks``:
   connections exchanged, one tied low, one left undriven, the AXI clock
   gate's test enable tied low, and ``trip`` driven low.
 - ``tb/xprop/sar_checker_xprop_tb.sv`` (``xprop-check``) starts from X,
-  applies both resets at their minimum length, and checks that no control
+  holds both resets low for 4 ``clk`` cycles, and checks that no control
   output is unknown afterwards, on the RTL and on the netlist.
 
 Rail via stacks
@@ -1291,13 +1291,10 @@ Readings of the specification
 
 Where the documents leave a case open, the testbench takes the reading below.
 
-- A first beat at a spacing of exactly ``MAX_SPACING`` + 1 sets the missed
-  cause. Whether that vector is then checked is left open.
 - A transfer taken within the first cycles of a core reset, before the
   synchronized reset acts, may be carried out. Its OKAY response then follows
   the reset, and the register reads its default afterwards. A transfer that
   the core has not carried out ends with SLVERR.
-- After test mode both resets are applied.
 - In test mode the core reset reaches the registers without its
   synchronizer, so a tester can pulse it with the clock held. The testbench
   takes such a pulse, at least 4 ``clk`` periods long, as a core reset like
@@ -1306,6 +1303,9 @@ Where the documents leave a case open, the testbench takes the reading below.
 Open items
 ----------
 
+- At a spacing of ``MAX_SPACING`` + 1 the testbench checks the missed cause
+  alone. It accepts the vector whether or not it is checked, although the
+  specification has it taken.
 - The testbench measures a trip latency of 8 cycles for limit and mismatch
   causes, the same at every point, as the specification's pipeline table
   derives it. The fault bench checks the sequence cause but not its
