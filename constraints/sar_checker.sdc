@@ -59,7 +59,8 @@ set_load 0.020 [all_outputs]
 # ASYNCHRONOUS RESETS
 # rst_n and s_axi_aresetn come from outside without a clock and enter
 # reset_sync, whose two stages take the release into their own clock. The
-# input is bounded by one core period so that it is seen within the reset's
-# minimum length of four cycles, and it has no hold check.
+# input is bounded by one core period and has no hold check. With that
+# bound, rst_n at its minimum of six cycles lets the synchronized core reset
+# act at least one cycle before the pin releases the trip register's set.
 set_max_delay $core_period -ignore_clock_latency -from [found_ports {rst_n s_axi_aresetn}]
 set_false_path -hold -from [found_ports {rst_n s_axi_aresetn}]

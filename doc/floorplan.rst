@@ -1204,14 +1204,13 @@ short rail spans between them without the funnels and keep-outs that
 ``sar_checker`` needs. The final DEF holds 4,653 stacks on ``VDD`` and 4,664 on ``VSS``.
 
 The derivative's rail stacks are two cuts wide (``RAIL_VIA_COLUMNS = 2``,
-commit c815f17), 0.61 um on Metal2 and Metal4 against 1.02 um for the three
-cuts that ``sar_checker`` keeps. Because every stack is kept, the last
+commit c815f17), as on ``sar_checker``, 0.61 um on Metal2 and Metal4
+against 1.02 um for three cuts. Because every stack is kept, the last
 tracks of global-route overflow stand in gcells under a strap pair, where
 each stack closes vertical tracks at its rail. A narrower stack closes
 fewer of them, so we took two cuts rather than drop stacks and lengthen the
-rail spans between them. On ``sar_checker`` two cuts routed no better at
-its middle gap, and it keeps three. The cost is in the drop, since two cuts
-have half again the via resistance of three. At the top level's stated
+rail spans between them. The cost is in the drop, since two cuts have half
+again the via resistance of three. At the top level's stated
 feed, with the flow's resistances, the drops ``VDD`` / ``VSS`` of the
 two-cut layout were (run m6-trial-h, whose layout equals the release
 candidate's):
@@ -1233,7 +1232,7 @@ Placement density of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative places at a target density of 0.50 (``PLACE_DENSITY`` in
-its level's settings), where ``sar_checker`` places at 0.60. Because every
+its level's settings), where ``sar_checker`` places at 0.52. Because every
 rail keeps its via stack, the last tracks of global-route overflow stand in
 gcells under a TopMetal1 strap pair. With three-cut stacks such a gcell had
 11 of its 17 vertical tracks left for signals. At 0.60 and at 0.55 the

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
-# sar_checker thins the rail stacks where the global route overflowed; the
-# derivative keeps every stack (RAIL_STACKS = all).
+# Both levels keep every rail stack (RAIL_STACKS = all), and sar_checker
+# keeps cells out from under the strap pairs beside its middle gap.
+# RAIL_STACKS = thinned drops stacks where the global route overflowed.
 if {![info exists ::env(RAIL_STACKS)] || $::env(RAIL_STACKS) eq "thinned"} {
   source [file join $flow_dir rail_stacks.tcl]
 } elseif {$::env(MACRO_ROWS) eq "stacks"} {

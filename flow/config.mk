@@ -105,8 +105,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # stage's legalizations keep repair buffers in their fences.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 # GLOBAL_ROUTE_FITTED_RC = 1 has that hook give the stage's estimate the
-# wire values fitted to the sign-off's extraction (flow/global_route_rc.tcl);
-# the derivative sets it, sar_checker keeps the platform's values.
+# wire values fitted to the sign-off's extraction (flow/global_route_rc.tcl).
+# Both levels set it.
 export GLOBAL_ROUTE_FITTED_RC = $(LEVEL_GLOBAL_ROUTE_FITTED_RC)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl

@@ -91,13 +91,10 @@ foreach inst [$block getInsts] {
 }
 puts "Supply: $added TopMetal1 straps added over the column macros."
 
-# The via stacks from the rails are three cuts wide, so that Metal2 and
-# Metal4 stay open under the rest of each strap. Stacks as wide as the strap
-# closed both layers there at every rail, and global routing overflowed where
-# the middle gap between the north stacks opens into the band. Two cuts route
-# no better there and have half again the via resistance. The derivative,
-# which keeps every stack, met its last track of overflow in the gcells under
-# the strap pairs, and takes two cuts (RAIL_VIA_COLUMNS).
+# The via stacks from the rails are RAIL_VIA_COLUMNS cuts wide, two on both
+# levels and three where it is unset, so that Metal2 and Metal4 stay open
+# under the rest of each strap. Stacks as wide as the strap close both
+# layers there at every rail and overflow global routing.
 set rail_via_columns 3
 if {[info exists ::env(RAIL_VIA_COLUMNS)] && $::env(RAIL_VIA_COLUMNS) ne ""} { set rail_via_columns $::env(RAIL_VIA_COLUMNS) }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns

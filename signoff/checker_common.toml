@@ -72,7 +72,7 @@ reason = "addresses are byte addresses of 32-bit registers and words, and bits 1
 scheme = "other"
 from = ["rst_n"]
 to = ["u_comparator.c_s2_trip*"]
-reason = "asynchronous set of the trip register; D stays 1 for two cycles after the release"
+reason = "asynchronous set of the trip register; at the 6-cycle minimum of rst_n, with the input bounded by one period, the synchronized core reset makes D 1 at least one cycle before the pin releases the set"
 
 [[crossing]]
 scheme = "reset"
