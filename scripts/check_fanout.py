@@ -10,10 +10,11 @@ from collections import defaultdict
 from check_floorplan import read_def, read_lef
 
 LIMIT = 32
-# Clock, scan enable and reset pins are not counted as loads, nor the scan
-# data pin or a lockup latch's data pin: the chains are stitched in layout
-# and add one load to nearly every register.
-EXEMPT_PINS = {"CLK", "A_CLK", "A_BIST_CLK", "SCE", "SCD", "RESET_B", "SET_B"}
+# Clock, scan enable and reset pins are not counted as loads. The scan data
+# pin of the next register in a chain, or a lockup latch's data pin, counts
+# like any other load, but a copy's distance is taken to its functional
+# loads alone.
+EXEMPT_PINS = {"CLK", "A_CLK", "A_BIST_CLK", "SCE", "RESET_B", "SET_B"}
 LOCKUP = re.compile(r"sg13g2_dllrq")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 REGISTER = re.compile(r"sg13g2_s?df")
@@ -192,7 +193,7 @@ def main():
             if inst != "PIN" and PASS_THROUGH.match(masters[inst]):
                 for out in output_of(inst):
                     found.extend(sinks(net_of.get((inst, out))))
-            elif pin not in EXEMPT_PINS and not (inst != "PIN" and LOCKUP.match(masters[inst]) and pin == "D"):
+            elif pin not in EXEMPT_PINS:
                 found.append((inst, pin))
         return found
 
@@ -229,6 +230,9 @@ def main():
         local = pin_centres.get((master, pin), (width / 2, height / 2))
         dx, dy = oriented(local[0], local[1], width, height, orient)
         return x + dx, y + dy
+
+    def scan_data(inst, pin):
+        return inst != "PIN" and (pin == "SCD" or (LOCKUP.match(masters[inst]) and pin == "D"))
 
     registers = sorted(name for name, master in masters.items() if REGISTER.match(master))
     load_pins, fanout = {}, {}
@@ -278,11 +282,12 @@ def main():
 
     # DISTANCE TO THE LOADS
     # Manhattan distance from the copy's centre to the centroid of the load
-    # pins that it drives through buffers: cell centres, macro pins, ports.
+    # pins that it drives through buffers (cell centres, macro pins, ports),
+    # scan data pins left out.
     distance = {}
     for members in groups:
         for register in members:
-            points = [location(inst, pin) for inst, pin in load_pins[register]]
+            points = [location(inst, pin) for inst, pin in load_pins[register] if not scan_data(inst, pin)]
             if not points:
                 distance[register] = None
                 continue
