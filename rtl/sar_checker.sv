@@ -305,7 +305,7 @@ module sar_checker #(
   logic [63:0]     eig_word;
   logic [63:0]     prod_word;
   logic [31:0]     host_din;
-  logic [4:0][1:0] host_write_half;
+  logic [4:0][3:0] host_write_half;
   logic            mat0_read;
   logic            mat0_write;
   logic [7:0]      mat0_addr;
@@ -465,7 +465,7 @@ module sar_checker #(
     .write      (prod0_write),
     .addr       ({2'b00, prod0_addr}),
     .din        (prod_data),
-    .write_half (2'b11),
+    .write_half (4'b1111),
     .dout_q     (prod0_dout)
   );
 
@@ -476,7 +476,7 @@ module sar_checker #(
     .write      (prod1_write),
     .addr       ({2'b00, prod1_addr}),
     .din        (prod_data),
-    .write_half (2'b11),
+    .write_half (4'b1111),
     .dout_q     (prod1_dout)
   );
 
@@ -487,7 +487,7 @@ module sar_checker #(
     .write      (bsum_write),
     .addr       (bsum_addr),
     .din        (bsum_din),
-    .write_half (2'b11),
+    .write_half (4'b1111),
     .dout_q     (bsum_dout)
   );
 

@@ -33,7 +33,7 @@ module mem_access (
   output logic [63:0] prod_word,
   // host write data, common to the three host-loaded macros, and each macro's own bit mask
   output logic [31:0] host_din,
-  output logic [2:0][1:0] host_write_half,  // 0 u_mat_a, 1 u_eig_b, 2 u_wlim
+  output logic [2:0][3:0] host_write_half,  // 0 u_mat_a, 1 u_eig_b, 2 u_wlim
   // macro ports
   output logic        mat_read_out,
   output logic        mat_write,
@@ -112,11 +112,12 @@ module mem_access (
 
   // WRITE DATA AND MASK
 
-  // The half select drives 32 mask pins of every macro, so it is held once for each macro. The gate is
-  // open during reset, so that the clear's full mask loads even where a simulator starts with the reset
+  // Each macro takes two copies of the half select for each half, 16 mask pins a copy, so that a copy's
+  // loads stay within 32 with the scan data pin of the next register in its chain. The gate is open
+  // during reset, so that the clear's full mask loads even where a simulator starts with the reset
   // already low.
   logic       host_data_clk;
-  logic [1:0] write_half_copy [3];
+  logic [3:0] write_half_copy [3];
 
   clock_gate u_host_data_gate (
     .clk       (clk),
@@ -129,12 +130,12 @@ module mem_access (
     if (!rst_n) begin
       host_din <= 32'd0;
       for (int copy = 0; copy < 3; copy++) begin
-        write_half_copy[copy] <= 2'b11;
+        write_half_copy[copy] <= 4'b1111;
       end
     end else begin
       host_din <= mem_wdata;
       for (int copy = 0; copy < 3; copy++) begin
-        write_half_copy[copy] <= mem_half ? 2'b10 : 2'b01;
+        write_half_copy[copy] <= mem_half ? 4'b1100 : 4'b0011;
       end
     end
   end

@@ -305,7 +305,7 @@ module sar_checker #(
   logic [63:0]     eig_word;
   logic [63:0]     prod_word;
   logic [31:0]     host_din;
-  logic [2:0][1:0] host_write_half;
+  logic [2:0][3:0] host_write_half;
   logic            mat_port_read;
   logic            mat_write;
   logic [8:0]      mat_port_addr;
@@ -425,7 +425,7 @@ module sar_checker #(
     .write      (prod0_write),
     .addr       ({2'b00, prod0_addr}),
     .din        (prod_data),
-    .write_half (2'b11),
+    .write_half (4'b1111),
     .dout_q     (prod0_dout)
   );
 
@@ -436,7 +436,7 @@ module sar_checker #(
     .write      (prod1_write),
     .addr       ({2'b00, prod1_addr}),
     .din        (prod_data),
-    .write_half (2'b11),
+    .write_half (4'b1111),
     .dout_q     (prod1_dout)
   );
 
@@ -447,7 +447,7 @@ module sar_checker #(
     .write      (bsum_write),
     .addr       (bsum_addr),
     .din        (bsum_din),
-    .write_half (2'b11),
+    .write_half (4'b1111),
     .dout_q     (bsum_dout)
   );
 

@@ -6,7 +6,7 @@ module sram_512x64 (
   input  logic        write,
   input  logic [8:0]  addr,
   input  logic [63:0] din,
-  input  logic [1:0]  write_half,   // bit mask, one net per 32-bit half
+  input  logic [3:0]  write_half,   // bit mask, one net per 16 bits, two for each 32-bit half
   output logic [63:0] dout_q
 );
 
@@ -15,7 +15,7 @@ module sram_512x64 (
   logic [63:0] dout;
 
   assign enable = read | write;
-  assign bit_mask = {{32{write_half[1]}}, {32{write_half[0]}}};
+  assign bit_mask = {{16{write_half[3]}}, {16{write_half[2]}}, {16{write_half[1]}}, {16{write_half[0]}}};
 
   // A_DLY is tied to 1 as the datasheet asks, and the BIST port is unused.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
