@@ -13,7 +13,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set load_limit 32
+# Every register but a spare is later stitched into a scan chain, whose
+# next scan data pin is one more load, so a copy takes at most 31 here.
+set load_limit 31
 set near_limit [expr {150.0 * $dbu}]
 
 # The placed slack under which a distant load group earns a copy. At global
@@ -107,6 +109,16 @@ proc buffered_loads {inst} {
     }
   }
   return $result
+}
+
+# Inputs on Q that stay with the register, such as the gate that feeds Q
+# back to its D. A part of the loads takes the rest of the limit.
+proc fixed_loads {inst} {
+  set count 0
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} { incr count }
+  }
+  expr {$count - [llength [movable_loads $inst]]}
 }
 
 proc unbuffer {insts} {
@@ -290,6 +302,28 @@ proc outside_obstacles {point} {
     if {[inside $point $box]} { set blocked 1 }
   }
   if {!$blocked} { return $point }
+
+  # In the stacked floorplan a point in or at a channel fence leaves by the
+  # channel's end at the die edge, so that the copy's wires stay out of the
+  # middle gap, whose nets set the global route's margin.
+  if {[info exists ::env(MACRO_ROWS)] && $::env(MACRO_ROWS) eq "stacks"} {
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set zone [list [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [expr {[$box yMax] + $margin}]]
+        if {![inside $point $zone]} continue
+        if {([$box xMin] + [$box xMax]) / 2 < ([$core xMin] + [$core xMax]) / 2} {
+          set end [list [expr {max([$core xMin], [$box xMin] - $margin)}] [lindex $point 1]]
+        } else {
+          set end [list [expr {min([$core xMax], [$box xMax] + $margin)}] [lindex $point 1]]
+        }
+        set clear 1
+        foreach other [obstacles] {
+          if {[inside $end $other]} { set clear 0 }
+        }
+        if {$clear} { return $end }
+      }
+    }
+  }
   set best ""
   foreach box [obstacles] {
     lassign $box x0 y0 x1 y1
@@ -313,6 +347,53 @@ proc move_onto {inst point} {
   set master [$inst getMaster]
   $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
+}
+
+# An inverter on the register's output that alone drives more loads than
+# the limit cannot go to one part. Its loads are parted by location among
+# clones of it on the same input, so that the clones can be parted instead.
+proc split_inverters {loads limit} {
+  set block [ord::get_db_block]
+  set result {}
+  foreach iterm $loads {
+    set inverter [$iterm getInst]
+    set weight [load_weight $iterm]
+    if {$weight <= $limit || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+      lappend result $iterm
+      continue
+    }
+    set sinks {}
+    foreach sink [[[$inverter findITerm Y] getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend sinks $sink }
+    }
+    set count [expr {int(ceil(double($weight) / $limit))}]
+    set capacity [expr {max(min($limit, int(ceil(1.25 * $weight / $count))),
+      [tcl::mathfunc::max {*}[lmap sink $sinks { load_weight $sink }]])}]
+    while {![llength [set parts [part_loads $sinks $count $capacity]]]} {
+      if {$capacity < $limit} { incr capacity } else { incr count }
+    }
+    set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+    set number 0
+    foreach part [lrange $parts 1 end] {
+      incr number
+      set name "[$inverter getName]_split$number"
+      set clone [odb::dbInst_create $block [$inverter getMaster] $name]
+      set output [odb::dbNet_create $block "${name}_y"]
+      [$clone findITerm A] connect [$iterm getNet]
+      [$clone findITerm Y] connect $output
+      foreach sink $part {
+        $sink disconnect
+        $sink connect $output
+      }
+      move_onto $clone [loads_centroid $part]
+      lappend result [$clone findITerm A]
+      incr ::inverter_clones
+    }
+    unset -nocomplain ::load_points($iterm)
+    move_onto $inverter [loads_centroid [lindex $parts 0]]
+    lappend result $iterm
+  }
+  return $result
 }
 
 proc new_copy {inst number} {
@@ -361,12 +442,13 @@ set record {}
 # COPIES OF THE RTL
 # A register named as a copy, and the register whose name its copies
 # share, moves onto the centroid of its own loads. One whose loads weigh
-# more than 32 is parted by location with new copies.
+# more than the limit is parted by location with new copies.
 set copy_names {}
 foreach inst $registers {
   if {[string match *_copy* [$inst getName]]} { dict set copy_names [rtl_register $inst] 1 }
 }
 set actions {}
+set ::inverter_clones 0
 set unbuffered 0
 set moved 0
 set added 0
@@ -375,15 +457,16 @@ foreach inst $registers {
   if {![llength [buffered_loads $inst]]} continue
   dict set record [$inst getName] [copy_figures $inst]
   incr unbuffered [unbuffer [list $inst]]
-  set loads [movable_loads $inst]
+  set limit [expr {$load_limit - [fixed_loads $inst]}]
+  set loads [split_inverters [movable_loads $inst] $limit]
   set weight [tcl::mathop::+ {*}[lmap iterm $loads { load_weight $iterm }]]
-  set count [expr {int(ceil(double($weight) / $load_limit))}]
+  set count [expr {int(ceil(double($weight) / $limit))}]
   set parts [list $loads]
   if {$count > 1} {
-    set capacity [expr {max(min($load_limit, int(ceil(1.25 * $weight / $count))),
+    set capacity [expr {max(min($limit, int(ceil(1.25 * $weight / $count))),
       [tcl::mathfunc::max {*}[lmap iterm $loads { load_weight $iterm }]])}]
     while {![llength [set parts [part_loads $loads $count $capacity]]]} {
-      if {$capacity < $load_limit} { incr capacity } else { incr count }
+      if {$capacity < $limit} { incr capacity } else { incr count }
     }
   }
   set members [list $inst]
@@ -468,4 +551,4 @@ foreach action $actions {
 close $out
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-puts "Copies: $moved copies of the RTL placed on their loads, $added copies added, $unbuffered buffers taken out."
+puts "Copies: $moved copies of the RTL placed on their loads, $added copies added, $unbuffered buffers taken out, $::inverter_clones inverter clones added."
