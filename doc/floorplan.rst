@@ -449,6 +449,17 @@ pairs (``runs/global_route_overflow.rst``, Revision 2.3):
   from the capture registers, which are fixed first
   (``flow/strap_keepouts.tcl``).
 - The placement density is 0.52.
+- The write-mask copies of the outer memories stand at their channels'
+  ends by the die edge (section Register copies), so that the four mask
+  nets of each outer memory stay out of the gap.
+
+Revision 2.4 ends the first global route 6 tracks over the adjusted
+capacity on 6 gcell edges and each incremental route 2 over, every edge
+with free tracks, and the detailed route has no violation (run
+release-2.4). The edges lie in the band at the top of the Hermitian unit,
+where the 167 timing copies of the held vector stand on their loads, and
+in the band's top rows east of the middle gap; revision 2.3 ended every
+route at 0 (``runs/global_route_overflow.rst``, Revision 2.4).
 
 The straps, their pitch and the supply pins are those of release 2.0.
 
@@ -594,8 +605,12 @@ whole, so that no load moves onto a port.
 Register copies
 ---------------
 
-The RTL copies a register wherever its loads number more than 32 or lie
+The RTL copies a register wherever its loads number more than 31 or lie
 across the band (``scripts/copy_reasons.csv`` gives the reason for each set).
+The limit of requirement 8 is 32, and the scan chain adds one load to every
+register but a spare: the next register's scan data pin, or a lockup
+latch's D. Each write-mask half select is therefore held twice for each half
+of each host-written memory, 16 mask pins a copy.
 Global placement puts each copy between its data source and the centroid of
 its loads, which left some copies of release 1.0 far from their loads
 (``u_mem_access.write_half_copy[0][0]`` 753 um). A stage after global
@@ -615,8 +630,11 @@ constraints and the placement's parasitics.
   part and gets a copy (``_placed1``) on the other. At global placement the
   arithmetic stages' worst paths read 0.0 to 0.6 ns, and the paths of the
   held vector 0.7 to 1.1 ns, with loads in both channels.
-- A register whose loads would weigh more than 32 is parted by location with
-  new copies.
+- A register whose loads would weigh more than 31, less any gate that feeds
+  its output back to its D and stays with it, is parted by location with new
+  copies. An inverter on its output that alone drives more than that is
+  first split by location into clones on the same input
+  (``_split`` and a number), so that the clones can be parted.
 - Capture registers are left alone. A memory's read data is captured at its
   pin edge, and the pin's 0.064 pF limit leaves no wire for a second register.
 - Loads never pass from one RTL copy to another. Copies without a common
@@ -631,15 +649,26 @@ centroid and slack before the change, and slack on the same placement after
 it), and the placement checks add the figures after repair and legalization
 (``3_place_copies_final.tsv``, printed by ``make placed-copies``).
 
-In the release 1.1 layout (run signoff-6c60bf1) the stage moved 218
-registers and added 36 copies (33 of held-vector slot bits and 3 of the
-comparator's larger result). The farthest copy stood 648 um from its loads
-before the stage and stands 189 um after it. The four copies over 150 um are
-the write-mask copies of the outer memories: their loads face the register
-channel, which holds only the memory's own registers on their own clock
-tree, so the copies stand in the band below the inner memory, 119 um lower.
-The fanout check lists them with that reason (``scripts/copy_distance_reasons.csv``)
-and fails on any other copy over 150 um.
+In the stacked floorplan a copy whose loads lie in or at a channel fence
+stands at that channel's end by the die edge, so that its wire runs along
+the channel and not through the middle gap, whose nets set the global
+route's margin (section Power grid). Only the write-mask copies of the two
+outer memories have such loads.
+
+In the revision 2.4 layout (run release-2.4) the stage moved 228 registers,
+added 174 copies (167 of held-vector slot bits) and split one inverter, of
+``u_regs.run_start_copy2``, whose 32 loads all stood behind it. The fanout
+check counts 110 copy groups in 22 sets and no register over 32 loads among
+3,784, the scan data pins counted. Eleven copies stand more than 150 um
+from their loads, each with its reason in
+``scripts/copy_distance_reasons.csv``:
+
+- the eight write-mask copies of the outer memories, 263 to 820 um from
+  their loads, at the channels' ends by the die edge;
+- the originals of three timing copies, ``u_chan_a.a_s2_result[0]`` and
+  ``[2]`` (272 and 296 um) and ``u_input.g_slot[3].slot[14]`` (167 um),
+  which keep a few loads and 0.9 to 1.4 ns of placed slack while their
+  copies stand on the distant loads.
 
 Spare cells
 -----------
@@ -1019,43 +1048,19 @@ Register copies of the derivative
 The fanout check reads the level's own list of copy reasons
 (``scripts/copy_reasons_m6.csv``). It differs from that of ``sar_checker``
 in three ways. No memory read select is copied, since each channel reads one
-memory. The write-mask half select is copied once for each of the three
-host-written memories, each copy driving 32 mask pins. The channels' word
-flags are copied once for each byte.
+memory. The write-mask half select is held twice for each half of each of
+the three host-written memories, as in ``sar_checker``, each copy driving
+16 mask pins. The channels' word flags are copied once for each byte.
 
-On the release candidate (run rebuild-m6-3.0b) the placement put 214
-copies of the RTL on their loads and added 77 from placed timing. The
-fanout check (``make fanout LEVEL=sar_checker_m6``) on its placed DEF
-counts 99 copy groups in 21 sets and no register over 32 loads among 3,538.
-The flag copies drive at most 12 (``mat_valid_copy``) and 14
-(``eig_valid_copy``) loads. Three copies stand more than 150 um from their
-loads, and ``scripts/copy_distance_reasons_m6.csv`` gives the reason for
-each (an earlier layout had none, and the list was empty from commit
-fcb6cf1 until the check failed on this one):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - Distance to its loads (um)
-     - Reason
-   * - ``u_mem_access.write_half_copy[2][1]`` (mask select of ``u_wlim``)
-     - 156.5
-     - its loads are mask pins of the outer east column, which face that
-       column's channel; the channel holds only the memory's own registers,
-       so the copy stands in the band beyond the inner column
-   * - ``u_input.g_slot[1].slot[0]``
-     - 153.9
-     - the copy stage gave a distant load group a copy of its own (20.4 um
-       from it) and left the original, with 1.67 ns of placed slack, 152 um
-       from the three loads it kept
-   * - ``u_chan_a.a_s2_result[0]``
-     - 394.1
-     - the same, with 1.93 ns of placed slack and two loads 391 um away
-
-The copy stage does not move an original that keeps loads after it has
-given some to a copy; with that much slack the distance costs no timing,
-and the stage was left as it is.
+In revision 3.1 (run release-2.4) the placement put 220 copies of the RTL
+on their loads and added 83 from placed timing. The fanout check (``make
+fanout LEVEL=sar_checker_m6``) on its placed DEF counts 109 copy groups in
+23 sets and no register over 32 loads among 3,555, the scan data pins
+counted. The flag copies drive at most 11 (``mat_valid_copy``) and 15
+(``eig_valid_copy``) loads, and the write-mask copies 17. No copy stands
+more than 150 um from its loads (the farthest, a write-mask copy of
+``u_wlim``, 135 um), so ``scripts/copy_distance_reasons_m6.csv`` lists
+none.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~

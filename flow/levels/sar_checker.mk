@@ -1,5 +1,5 @@
 # LEVEL sar_checker
-# The released block (revision 2.3): four 256x64 and four 64x64 memories, in
+# The released block (revision 2.4): four 256x64 and four 64x64 memories, in
 # release 2.0's outline with its fixed pins, built at the 150 MHz grade's
 # period and signed off at 150 and 137.5 MHz. Every rail via stack is kept,
 # two cuts wide, and the global route's estimate takes the fitted wire
@@ -15,7 +15,7 @@ LEVEL_GRADES = 150 137.5
 LEVEL_VIEW = sar_checker
 LEVEL_CONFIG = signoff/sar_checker
 LEVEL_SUFFIX =
-LEVEL_DIGEST = eco/release_2.3.sha256
+LEVEL_DIGEST = eco/release_2.4.sha256
 LEVEL_ABSTRACT = eco/abstract_2.0.txt
 LEVEL_OWN_CHECKS = build/own_checks
 

@@ -1,5 +1,5 @@
 # LEVEL sar_checker_m6
-# The six-memory derivative: one 512x64 memory for each channel's
+# The six-memory derivative (revision 3.1): one 512x64 memory for each channel's
 # coefficients and the four 64x64 memories in side columns, in an outline of
 # its own at 53% and 1.4:1, with pins placed by interface, built and signed
 # off at the specification's 137.5 MHz alone.
@@ -14,7 +14,7 @@ LEVEL_GRADES = 137.5
 LEVEL_VIEW = sar_checker_m6
 LEVEL_CONFIG = signoff/sar_checker_m6
 LEVEL_SUFFIX = _m6
-LEVEL_DIGEST = eco/release_3.0_m6.sha256
+LEVEL_DIGEST = eco/release_3.1_m6.sha256
 LEVEL_ABSTRACT = eco/abstract_m6_3.0.txt
 LEVEL_OWN_CHECKS = build/own_checks_m6
 
