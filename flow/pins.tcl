@@ -1,16 +1,18 @@
 # FIXED PINS
 # Every signal pin takes the layer, place and size that it has in the
-# release 2.0 layout, so that a later release drops into the top level in
-# its place. place_pin fixes each pin, and the pin placer that follows this
+# level's base release (release 2.0 for sar_checker, release 3.0 for the
+# derivative), so that a later revision drops into the top level in its
+# place. place_pin fixes each pin, and the pin placer that follows this
 # hook leaves fixed pins where they are. The pin file is written by
-# scripts/pin_file.py from release 2.0's final DEF.
+# scripts/pin_file.py from the base release's final DEF.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 
 # PINS BY INTERFACE
-# A level with no pin file (the derivative) gets its pins placed anew by
-# interface, on requirement 10's edges (flow/pin_edges.tcl).
+# A level with no pin file gets its pins placed anew by interface, on
+# requirement 10's edges (flow/pin_edges.tcl), as release 3.0's derivative
+# did.
 if {![info exists ::env(PIN_POSITIONS)] || $::env(PIN_POSITIONS) eq ""} {
   source [file join [file dirname [file normalize [info script]]] pin_edges.tcl]
   return

@@ -19,11 +19,12 @@ LEVEL_ABSTRACT = eco/abstract_m6_3.0.txt
 LEVEL_OWN_CHECKS = build/own_checks_m6
 
 # LAYOUT
-# No die or core is given, so the floorplan sizes them from the netlist.
+# Release 3.0's die, core and pins, so that revision 3.1 drops into a top
+# built for it.
 LEVEL_FLOW_SDC = constraints/flow_m6.sdc
-LEVEL_DIE_AREA =
-LEVEL_CORE_AREA =
-LEVEL_PIN_FILE =
+LEVEL_DIE_AREA = 0 0 1640.64 1171.80
+LEVEL_CORE_AREA = 11.04 7.56 1629.60 1164.24
+LEVEL_PIN_FILE = pin_positions_m6.txt
 LEVEL_MACRO_ROWS = columns
 LEVEL_RAIL_STACKS = all
 LEVEL_GLOBAL_ROUTE_FITTED_RC = 1
@@ -32,7 +33,7 @@ LEVEL_EXTRA_CHECKS = memory-pins-check
 LEVEL_COPY_REASONS = scripts/copy_reasons_m6.csv
 LEVEL_DISTANCE_REASONS = scripts/copy_distance_reasons_m6.csv
 LEVEL_MEMORY_LEAD_MIN = 0.25
-LEVEL_PLACE_DENSITY = 0.50
+LEVEL_PLACE_DENSITY = 0.49
 LEVEL_RAIL_VIA_COLUMNS = 2
 LEVEL_GLOBAL_ROUTE_RECOVER_POWER =
 LEVEL_GLOBAL_ROUTE_RECOVER_MARGIN =
