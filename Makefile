@@ -70,7 +70,7 @@ clear-bench:
 # signoff/pending lists by its target name is run and reported as open.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-OPEN_CHECKS =
+OPEN_CHECKS = $(LEVEL_OPEN_CHECKS)
 
 signoff:
 	status=0; \

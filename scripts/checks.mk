@@ -11,9 +11,11 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
   rail-stacks-check rail-stacks-placed-check
 
 # Run with -k, so that every check reports, and with at most -j4, since each
-# timing session takes two threads.
-own-checks: clock-tree-check clock-slew-check routed-stage-fill outline-check xprop-check scan-check \
-  topmetal2-check spare-check spare-reach spares-count abstract-check rail-stacks-check $(LEVEL_EXTRA_CHECKS)
+# timing session takes two threads. A check that the level lists as open runs
+# on its own in make signoff instead.
+own-checks: $(filter-out $(LEVEL_OPEN_CHECKS),clock-tree-check clock-slew-check routed-stage-fill outline-check \
+  xprop-check scan-check topmetal2-check spare-check spare-reach spares-count abstract-check rail-stacks-check \
+  $(LEVEL_EXTRA_CHECKS))
 
 # ROUTED TIMING
 # One session for each mode and corner, as the sign-off command times them.

@@ -18,6 +18,8 @@ LEVEL_SUFFIX =
 LEVEL_DIGEST = eco/release_2.4.sha256
 LEVEL_ABSTRACT = eco/abstract_2.0.txt
 LEVEL_OWN_CHECKS = build/own_checks
+# Own checks that signoff/pending lists as open, run and reported apart.
+LEVEL_OPEN_CHECKS = spare-reach
 
 # LAYOUT
 LEVEL_FLOW_SDC = constraints/flow.sdc

@@ -17,6 +17,7 @@ LEVEL_SUFFIX = _m6
 LEVEL_DIGEST = eco/release_3.1_m6.sha256
 LEVEL_ABSTRACT = eco/abstract_m6_3.0.txt
 LEVEL_OWN_CHECKS = build/own_checks_m6
+LEVEL_OPEN_CHECKS =
 
 # LAYOUT
 # Release 3.0's die, core and pins, so that revision 3.1 drops into a top
