@@ -31,7 +31,11 @@ the review of the six-memory derivative's plan (change C3) and stand in
 section Six-memory derivative. Rows R54 to R63 came with revision 2.3, from
 a reading of release 3.0's landed files and from the trials of revision
 2.3, and their status is that of revision 2.3 (run rebuild-2.3, whose
-layout and views run release-2.3 built again file for file).
+layout and views run release-2.3 built again file for file). Rows R64 to
+R67 came with revision 2.4 and the derivative's revision 3.1, from the
+fanout rule read against requirement 8, the reset's minimum length and a
+reading of the flow's comments, and their status is that of run
+release-2.4.
 
 .. list-table::
    :header-rows: 1
@@ -740,6 +744,57 @@ layout and views run release-2.3 built again file for file).
      - Such a register gets no timing copy.
      - the flow's ``3_3_place_gp.log`` (trial r23-H)
      - fixed
+   * - R64
+     - The fanout check set aside the scan data pin and the lockup latch's
+       D, which requirement 8 does not. Counted in full, each write-mask
+       half select drove 33 loads: ten registers in revision 2.3, six in
+       release 3.0.
+     - serious
+     - The check counts every load but clock, scan enable and reset. The
+       RTL holds each half select twice for each half of each memory, 16
+       mask pins a copy, and the copy stage parts a register's loads at 31,
+       less the gates that stay with it, splitting an inverter that alone
+       carries more.
+     - ``make fanout`` for both levels (own check, and in CI), which fails
+       on the placed layouts of commit b68d3bf
+       (``runs/register_copies.rst``)
+     - met: no register over 32 loads among 3,784 and 3,525 (run
+       release-2.4)
+   * - R65
+     - With four mask nets each, the outer memories' mask copies sent
+       their nets through the middle gap into their channels, and the
+       first global route ended 14 tracks over.
+     - minor
+     - In the stacked floorplan a copy whose loads lie at a channel fence
+       stands at the channel's end by the die edge.
+     - the flow's ``5_1_grt.log`` (``runs/global_route_overflow.rst``,
+       Revision 2.4)
+     - open: the first route ends 6 tracks over and the later routes 2,
+       in the band at the top of the Hermitian unit and east of the middle
+       gap (run release-2.4); revision 2.3 ended every route at 0
+   * - R66
+     - A core reset pulse of the documented minimum, 4 ``clk`` cycles, can
+       release the ``trip`` register's set before the synchronized core
+       reset has made its D 1, so ``trip`` can fall for a cycle during the
+       reset.
+     - serious
+     - The minimum low time of ``rst_n`` is 6 ``clk`` cycles (3
+       ``axi_clk``) in every document that gives it. The constraint comment
+       and the crossing's reason rest on that minimum. The design does not
+       change.
+     - documents (:doc:`specification`, Clocks, resets and modes;
+       :doc:`integration`, Resets; :doc:`interface`, AXI4-Lite port)
+     - documented; no simulation of pulses of 4 to 6 cycles was run in
+       this revision
+   * - R67
+     - Comments in ``flow/config.mk``, ``flow/pdn.tcl`` and
+       ``flow/after_pdn.tcl`` and a paragraph of :doc:`floorplan` still
+       described settings that revision 2.3 had changed (fitted wire values,
+       three-cut stacks, thinned stacks, density 0.60).
+     - minor
+     - Rewritten to the settings of both levels.
+     - by reading (commit f1b99e1)
+     - fixed
 
 Changes after release
 ---------------------
@@ -837,6 +892,20 @@ what it changes. Its status is that of the release that carries it.
        lines, 99.1% branches, mutants 29 of 30 and 20 of 20, fault bench
        27,411 checks and clear bench passed. Layout and sign-off in
        release 3.0 (runs/release_3.0.rst)
+   * - C4
+     - Release 2.4 change request (row R64): no register drives more than
+       32 loads with the scan chain's load counted. Each write-mask half
+       select drove 32 mask pins and its successor's scan data pin.
+     - ``rtl/mem_access.sv`` and ``rtl/m6/mem_access.sv`` hold four mask
+       registers for each host-written memory (bits 1:0 the low half, 3:2
+       the high), 20 in ``sar_checker`` and 12 in the derivative; the
+       memory wrappers take one mask net for each 16 bits (commit
+       4e3c024). No port, register, ``ID`` or latency changes. The copies
+       table of the derivative's top files follows.
+     - locked testbench, fault bench, coverage and mutants on both levels'
+       RTL, the clear bench, ``make copies-check``, ``make fanout`` and the
+       sign-off of all three configurations
+     - release 2.4 (runs/release_2.4.rst)
 
 Six-memory derivative
 ---------------------

@@ -842,6 +842,15 @@ lost a pin. It stops if the layout's cell count has changed.
 ``eco_NAME`` beside the base layout, whose final report, DEF and GDS the
 flow then writes, and leaves the base layout as it is.
 
+In revision 2.4 (run release-2.4) the stage placed 88 groups with its
+farthest register 129.9 um from one, but on the final layout two registers
+stand beyond the 150 um reach: the capture register ``u_eig_b1.dout_q[0]``
+at 154.4 um, at the inner east memory's west corner beside the funnel, and
+the held-vector copy ``u_input.g_slot[0].slot[7]_placed1`` at 150.5 um. The
+20 um in hand did not cover them, and the miss stands in
+``signoff/pending``. The derivative's revision 3.1 has 85 groups and its
+farthest register at 139.0 um.
+
 Changes from the plan
 ---------------------
 

@@ -819,10 +819,10 @@ as one sequence, so a part's place within it is not checked.
      - left open
      - as for the select nets
    * - memory nets
-     - five mask copies, ports of ``u_mat_a0``, ``u_mat_a1``,
+     - the masks of five macros, ports of ``u_mat_a0``, ``u_mat_a1``,
        ``u_eig_b0`` and ``u_eig_b1``
-     - three mask copies, ports of ``u_mat_a`` and ``u_eig_b`` with 9-bit
-       addresses
+     - the masks of three macros, ports of ``u_mat_a`` and ``u_eig_b`` with
+       9-bit addresses
      - two 512x64 macros in place of four 256x64 (section Memories of the
        derivative, :doc:`design_review`, C3 and D1)
    * - mem_access select ports
@@ -870,8 +870,8 @@ as one sequence, so a part's place within it is not checked.
      - three
      - one macro for each channel (:doc:`design_review`, C3)
    * - mask output
-     - five mask copies
-     - three
+     - the masks of five macros
+     - of three
      - as for the host write comment
    * - macro ports
      - four coefficient macros with 8-bit addresses
@@ -885,9 +885,10 @@ as one sequence, so a part's place within it is not checked.
        derivative (host windows), :doc:`design_review`, D4
    * - mask copies, mask copy reset loop, mask copy load loop, mask
        output loop
-     - five copies
+     - five sets
      - three
-     - one mask copy for each host-loaded macro
+     - one set of four mask registers, two for each half, for each
+       host-loaded macro
    * - target register, target load, host read select
      - 3-bit target, four coefficient words to choose from
      - 2-bit target from ``mem_target[2:1]``, two words

@@ -547,6 +547,18 @@ of ``eco/release_2.2.sha256`` and ``eco/release_3.0_m6.sha256``:
      - 9,662
      - 0
      - PASS
+   * - ``sar_checker`` 2.4, final (run release-2.4)
+     - 2
+     - 4,826 / 4,836
+     - 9,662
+     - 0
+     - PASS
+   * - derivative 3.1, final (run release-2.4)
+     - 2
+     - 4,653 / 4,664
+     - 9,317
+     - 0
+     - PASS
 
 The stack removed from the copy (``tests/faults/remove_rail_stack.py``,
 the stack nearest the middle of the die) was named by the check at
@@ -1280,11 +1292,16 @@ release run (release-3.0a, on commit d8cbcd2), which did not release. The pin
 hook now stops the flow if the shape of ``clk`` reaches past the edge
 (:doc:`floorplan`, section Pins of the derivative).
 
-The register fanout check (``make fanout LEVEL=sar_checker_m6``) on the
-placed DEF of rebuild-m6-3.0b finds no register over 32 loads; three copies
-stand more than 150 um from their loads, each with a reason in the level's
-list (:doc:`floorplan`, section Register copies of the derivative), which
-was empty until the check failed on this layout. Seeded mutant draws were not run on the derivative.
+The register fanout check counts every load pin but clock, scan enable and
+reset, the next register's scan data pin and a lockup latch's D included,
+and takes a copy's distance to its functional loads alone. It failed on the
+placed layouts of commit b68d3bf, ten write-mask registers of revision 2.3
+and six of release 3.0 at 33 loads (``runs/register_copies.rst``). On the
+placed DEFs of run release-2.4 it finds no register over 32 loads in either
+level (3,784 and 3,525 registers). The derivative's copies all stand within
+150 um of their loads, and its list of distance reasons is empty.
+
+Seeded mutant draws were not run on the derivative.
 
 Readings of the specification
 -----------------------------

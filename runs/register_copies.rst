@@ -101,3 +101,55 @@ to ``u_chan_b.b_s1_re[1][27]``), against +0.486 ns in release 1.0.
 Not checked: the stage's slack before and after is read on the global
 placement, before repair; the final column of ``make placed-copies`` is
 after repair and legalization, and so also holds the repair's work.
+
+Revisions 2.4 and 3.1: the scan data pin counted
+-------------------------------------------------
+
+Until revision 2.4 the fanout check set aside the scan data pin and the
+lockup latch's D, which requirement 8 does not. Every chained register
+drives one of them. The check (``scripts/check_fanout.py``, commit 882bcc7)
+now counts every load pin but clock, scan enable and reset, and takes a
+copy's distance to its functional loads alone. On the placed layouts of
+commit b68d3bf (revision 2.3 and release 3.0's derivative, rebuilt in an
+empty folder) it fails:
+
+.. code-block:: none
+
+   sar_checker:     Registers over 32 loads: 10 of 3709
+                    OVER u_mem_access.write_half_copy[0..4][0..1]    33
+   sar_checker_m6:  Registers over 32 loads: 6 of 3538
+                    OVER u_mem_access.write_half_copy[0..2][0..1]    33
+
+Each half select drove the 32 mask pins of one half of its memory and its
+successor's scan data pin. The RTL now holds it twice for each half (commit
+4e3c024), 16 mask pins a copy. The copy stage parts a register's loads at
+31, less any gate that feeds its output back to its D, and splits an
+inverter that alone carries more (commit 0d21c56): revision 2.4's
+``u_regs.run_start_copy2`` had 32 loads behind one inverter, which the
+stage could not part, and 33 with its chain.
+
+``make fanout`` on the placed layouts of run release-2.4:
+
+.. code-block:: none
+
+   sar_checker (revision 2.4)
+   groups copies    before after_max distance_max  cause        set
+        1     20       340        17        820.4  load count   u_mem_access.write_half_copy
+        1      4        67        24         17.7  load count   u_regs.run_start_copy u_regs.run_start_copy_placed
+       25    334      7-58         6        167.3  placed timing u_input.g_slot.slot_placed
+   Registers over 32 loads: 0 of 3784
+   Copies farther than 150 um from their loads without a reason: 0
+   register fanout check: PASS
+
+   sar_checker_m6 (revision 3.1)
+        1     12       204        17        138.1  load count   u_mem_access.write_half_copy
+        1      3        66        32         11.9  load count   u_regs.run_start_copy
+   Registers over 32 loads: 0 of 3525
+   Copies farther than 150 um from their loads without a reason: 0
+   register fanout check: PASS
+
+The outer memories' mask copies of ``sar_checker`` stand at their channels'
+ends by the die edge, 263 to 820 um from their loads, so that their wires
+stay out of the middle gap (``doc/floorplan.rst``, Register copies). The
+figures before and after of every copy are in each level's
+``fanout_copies.csv`` and ``3_place_copies_final.tsv``.
