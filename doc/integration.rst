@@ -8,19 +8,20 @@ edge, ``trip`` and the block sums on the east edge, and AXI4-Lite, the resets
 and scan on the south edge. These notes give what the top level must provide
 and what it may do around the block.
 
-These notes describe revision 2.3. It is revision 2.2's RTL, which is
-revision 2.1's, placed and routed again inside release 2.0's outline, with
-release 2.0's pins and supply straps. One layout, built at 6.666 ns, is
-judged at both grades, the specification's 137.5 MHz and 150 MHz (``clk`` at
-6.666 ns, ``axi_clk`` at 13.332 ns). What changed is inside the block: every
-Metal1 rail now keeps its via stack under every strap of its net, where
-revisions 2.0 to 2.2 left stacks out to free routing tracks (section
-Supply). The ports, their behaviour, every latency in cycles, ``ID``
-(0x5A4C0200), the outline, the pin places and the straps are unchanged, so
-revision 2.3 is a drop-in replacement for releases 2.0, 2.1 and 2.2.
-Revision 2.2 stays buildable from commit 474e81e, whose copy of these notes
-describes it. The six-memory derivative, a part of its own, has its section
-at the end.
+These notes describe revision 2.4. It is revision 2.3's RTL with change C4
+(:doc:`design_review`), placed and routed again inside release 2.0's
+outline, with release 2.0's pins and supply straps. One layout, built at
+6.666 ns, is judged at both grades, the specification's 137.5 MHz and
+150 MHz (``clk`` at 6.666 ns, ``axi_clk`` at 13.332 ns). Change C4 is inside
+the block. Each write-mask half select is held twice for each half of each
+host-written memory, so that one register drives 16 mask pins, and 17 loads
+with the scan data pin of the next register in its chain. No register then
+drives more than 32 loads (``doc/floorplan.rst``, section Register copies).
+The ports, their behaviour, every latency in cycles, ``ID`` (0x5A4C0200),
+the outline, the pin places and the straps are unchanged, so revision 2.4
+is a drop-in replacement for releases 2.0 to 2.3. Revision 2.3 stays
+buildable from commit 232d41c, whose copy of these notes describes it. The
+six-memory derivative, a part of its own, has its section at the end.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,7 @@ at the end.
 
 Shift runs at 40 ns in either grade. The layout is built at 6.666 ns, which
 covers the slower grade. Its worst slacks (ns, slow corner for setup) and
-the workload's power, from the sign-off reports of run rebuild-2.3:
+the workload's power, from the sign-off reports of run release-2.4:
 
 .. list-table::
    :header-rows: 1
@@ -54,70 +55,76 @@ the workload's power, from the sign-off reports of run rebuild-2.3:
      - Hold, fast corner
      - Workload power
    * - 137.5 MHz
-     - +0.766 (capture)
-     - +0.782
-     - +0.072
-     - 17.65 mW
+     - +0.752 (func and capture)
+     - +0.752
+     - +0.099
+     - 17.81 mW
    * - 150 MHz
-     - +0.160 (capture)
-     - +0.176
-     - +0.072
-     - 19.25 mW
+     - +0.146 (func and capture)
+     - +0.146
+     - +0.099
+     - 19.43 mW
 
 Both grades stay within the chip's power goal of 21.3 mW. The worst setup
-path of either grade is still the capture-mode path from ``rst_n`` to
-``s_axi_wready`` (section Resets). The worst functional path now ends in
-the Hermitian unit's first stage (``u_hermitian.h_s1_second``), where
-revision 2.2's ended in channel B's ``b_s1`` stage. Against revision 2.2 at
-150 MHz (run release-2.2), the functional slack fell from +0.393 to
-+0.176 ns and hold from +0.084 to +0.072 ns (section Fast corner), and the
-power fell from 19.73 to 19.25 mW (18.09 to 17.65 mW at 137.5 MHz).
+path of either grade is a register path of the Hermitian unit's first stage
+(``u_hermitian.h_select1[2]`` to ``u_hermitian.h_s1_first[1][21]``), which
+capture mode times as well. The capture-mode path from ``rst_n`` to
+``s_axi_wready`` follows it by 0.013 ns at both grades (section Resets).
+Against revision 2.3 at 150 MHz (run release-2.3), the functional slack
+fell from +0.176 to +0.146 ns, hold rose from +0.072 to +0.099 ns (section
+Fast corner), and the power rose from 19.25 to 19.43 mW (17.65 to 17.81 mW
+at 137.5 MHz).
 
-In run rebuild-2.3, ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF
-PASS at 137.5 MHz and for the derivative. At 150 MHz every check passed but
-the fault injection, which could not copy the project for lack of disk
-space. The ``--release`` runs of the same build then gave SIGNOFF PASS for
-all three configurations, with 12 of 12 faults at either grade. The release
-run itself is recorded in ``runs/release_2.3.rst``.
+In run release-2.4, ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF
+PASS for all three configurations, 29 checks each. Every own check of both
+levels passed but the spare reach check of ``sar_checker``, which failed
+on two registers (section Spare cells and ECOs), so the step ended with
+exit 2. The ``--release`` runs of the same build then gave SIGNOFF PASS for
+all three configurations, 30 checks each, with 12 of 12 faults at either
+grade and 13 of 13 for the derivative. The spare reach, the global route's
+overflow and the cell area of revision 2.4 stand open in
+``signoff/pending``, and the run itself is recorded in
+``runs/release_2.4.rst``.
 
 Each section names the run that its figures come from. Where none is named,
-they come from the layout and views of run rebuild-2.3, the release
-candidate built from commit aec515b on a clone of depth 1 in an empty
-folder.
+they come from the layout and views of run release-2.4, built from commit
+e0722ff on a clone of depth 1 in an empty folder.
 
 What the top must read again
 ----------------------------
 
-We compared revision 2.3's views with revision 2.2's (run release-2.2) by
-script. ``scripts/compare_abstracts.py`` takes the two abstracts and pin
-order files, lists every difference of shapes, pin order and antenna
-figures, and then compares the rest of the LEF line for line. The Liberty
-views were compared by pins and arcs, and the written constraints line for
-line (revision 2.3's from run rebuild-2.3).
+We compared revision 2.4's views with revision 2.3's by script.
+``scripts/compare_abstracts.py`` takes the two abstracts and pin order
+files, lists every difference of shapes, pin order and antenna figures, and
+then compares the rest of the LEF line for line. The Liberty views were
+compared by pins and arcs, and the written constraints line for line.
+Revision 2.3's views are those of ``eco/release_2.3.sha256`` (18 of 18 files
+equal), and revision 2.4's those of run release-2.4.
 
 - The outline, the pins, the supply straps and the obstructions are kept.
   ``make abstract-check`` finds the abstract's size, all 265 pins with their
   shapes (the 263 signal pins and the ``VDD`` and ``VSS`` strap pins) and
   the obstructions on every layer, 629 shapes in all, equal to release
-  2.0's (``eco/abstract_2.0.txt``). The pin order file is revision 2.2's
+  2.0's (``eco/abstract_2.0.txt``). The pin order file is revision 2.3's
   byte for byte, which is release 2.0's.
-- The antenna figures of 253 of the 263 signal pins differ, since the nets
-  behind the pins were routed again. For 52 of them the cell at the pin
-  changed, and with it the gate area (10 inputs) or the diffusion area
-  (42 outputs) (section Antennas at the edge).
-- Without its antenna statements the LEF equals revision 2.2's line for
+- The antenna figures of 254 of the 263 signal pins differ, since the nets
+  behind the pins were routed again. For 28 of them the cell at the pin
+  changed, and with it the gate area (8 inputs) or the diffusion area
+  (20 outputs) (section Antennas at the edge).
+- Without its antenna statements the LEF equals revision 2.3's line for
   line, so nothing else in it changed.
 - The Liberty views differ at every corner. They have the same 263 pins
-  and the same 510 arcs, by pin, related pin and type, but every table
-  holds new values, since the paths were placed and routed again and each
-  input of a gate is now timed on its own (section Hand-off views).
+  and the same 510 arcs, by pin, related pin, type and sense, but every
+  arc's tables hold new values and most pin capacitances differ, since the
+  block was synthesized, placed and routed again.
+- The written mode constraints are revision 2.3's line for line in every
+  mode and grade, except for the reference register of the port delays.
 
 So the top keeps its floorplan, pins and supply connections, and reads the
-new LEF for its antenna figures and the new Liberty views for timing.
-The written mode constraints are revision 2.2's line for line, except for
-the reference register of the port delays, which is now the register
-nearest the new tree's mean clock arrival. The budgets are unchanged, and a
-top that reads these files should take the new ones.
+new LEF for its antenna figures and the new Liberty views for timing. The
+reference register of the port delays is now the register nearest the new
+tree's mean clock arrival. The budgets are unchanged, and a top that reads
+the written constraints should take the new ones.
 
 Outline and pins
 ----------------
@@ -158,7 +165,7 @@ reaches 0.72 um into the die from its edge. No pin stands on the north edge.
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 The exact place of every pin is in ``sar_checker_pins.txt``. Within each
-span the order is that of revision 2.0, which revisions 2.1 to 2.3 keep
+span the order is that of revision 2.0, which revisions 2.1 to 2.4 keep
 (the pins are fixed from ``flow/pin_positions.txt``), and differs from
 release 1.2.1's. Four inputs reach no logic, because the slave ignores
 address bits 1:0 (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``). Two outputs
@@ -194,17 +201,14 @@ The memories' ``VDD!`` and ``VDDARRAY!`` run at the core supply and join
 ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. There is one supply
 domain.
 
-Via stacks join the Metal1 rails to the straps. In revision 2.3 every rail
-keeps its stack at every crossing with a strap of its net, and each stack
-is two cuts wide. Revisions 2.0 to 2.2 kept three-cut stacks but left them
-out in zones where the wiring was densest, to free routing tracks, and the
-list of those zones no longer applies. The router's room under the straps
-now comes from the narrower stacks and from the rows and cells kept out of
-the gap funnels, the channel mouths and the stack corners
-(``doc/floorplan.rst``, sections Power grid and Gap budget). The own rail
-stack check (``make rail-stacks-check``) counts 4,826 crossings on ``VDD``
-and 4,836 on ``VSS`` in the final DEF, each with a full stack two cuts wide
-(revision 2.2: 4,341 and 4,346 stacks).
+Via stacks join the Metal1 rails to the straps. Every rail keeps its stack
+at every crossing with a strap of its net, and each stack is two cuts wide.
+The router's room under the straps comes from the narrower stacks and from
+the rows and cells kept out of the gap funnels, the channel mouths and the
+stack corners (``doc/floorplan.rst``, sections Power grid and Gap budget).
+The own rail stack check (``make rail-stacks-check``) counts 4,826
+crossings on ``VDD`` and 4,836 on ``VSS`` in the final DEF of run
+release-2.4, each with a full stack two cuts wide, as in revision 2.3.
 
 The top feeds the straps on TopMetal2, as the feed run states it:
 
@@ -217,8 +221,8 @@ The top feeds the straps on TopMetal2, as the feed run states it:
 
 The current per rail is the power at 1.2 V, typical corner, in the feed
 runs (``make ir-feed GRADE=150`` and ``GRADE=137.5``). The default activity
-is the flow's vectorless estimate and is the bound. The feed runs of
-revision 2.3 are those of run rebuild-2.3.
+is the flow's vectorless estimate and is the bound. The feed runs are those
+of run release-2.4.
 
 .. list-table::
    :header-rows: 1
@@ -227,11 +231,11 @@ revision 2.3 are those of run rebuild-2.3.
      - Workload
      - Default activity
    * - 137.5 MHz
-     - 14.6 mA (17.53 mW)
-     - 162 mA (194.7 mW)
+     - 14.7 mA (17.69 mW)
+     - 183 mA (219.8 mW)
    * - 150 MHz
-     - 15.9 mA (19.12 mW)
-     - 177 mA (212.3 mW)
+     - 16.1 mA (19.30 mW)
+     - 200 mA (239.6 mW)
 
 The static drop limit of 3% per rail is divided between the levels, since
 their drops add. The block takes 1.0% (12 mV) from the TopMetal2 landings to
@@ -246,54 +250,53 @@ the following worst drops in the block, ``VDD`` / ``VSS``.
      - Layer resistances
      - 137.5 MHz
      - 150 MHz
-     - Revision 2.2 (150 MHz)
+     - Revision 2.3 (150 MHz)
    * - workload
      - flow
-     - 0.087% / 0.160%
+     - 0.169% / 0.143%
+     - 0.185% / 0.156%
      - 0.095% / 0.174%
-     - 0.593% / 0.320%
    * - workload
      - kit
-     - 0.058% / 0.065%
+     - 0.069% / 0.060%
+     - 0.076% / 0.065%
      - 0.063% / 0.071%
-     - 0.114% / 0.095%
    * - default
      - flow
-     - 1.495% / 0.879%
+     - 1.975% / 1.579%
+     - 2.155% / 1.722%
      - 1.624% / 0.959%
-     - 2.612% / 2.691%
    * - default
      - kit
-     - 1.562% / 1.377%
+     - 1.423% / 1.302%
+     - 1.520% / 1.420%
      - 1.700% / 1.502%
-     - 1.682% / 2.049%
 
-The revision 2.2 figures are from run ir-feed-2.2, on the layout of run
-release-2.2. ``make ir-feed`` fails when the workload exceeds the block's 1%
-share on a rail, or when a default-activity run exceeds the 3% limit on a
-rail. Both grades pass. With every stack kept, the drops with the flow's
-resistances fell to a sixth of revision 2.2's on the workload's ``VDD`` and
-to about a third at the default activity on ``VSS``. At the default activity
-the block is over its share on ``VDD`` with either set of resistances and on
-``VSS`` with the kit's, but within 3% on each rail with at least 1.3% to
-spare.
+The revision 2.3 figures are from run release-2.3.
+``make ir-feed`` fails when the workload exceeds the block's 1% share on a
+rail, or when a default-activity run exceeds the 3% limit on a rail. Both
+grades pass. At the default activity the block is over its share on both
+rails with either set of resistances, but within 3% on each rail with at
+least 0.8% to spare. Against revision 2.3, the default activity's power
+rose from 212.3 to 239.6 mW at 150 MHz, and with the flow's resistances
+its drops rose from 1.624% to 2.155% on ``VDD`` and from 0.959% to 1.722%
+on ``VSS``.
 
-The worst points below are those at 150 MHz with the flow's resistances,
-and at 137.5 MHz they are the same:
+The worst points below are those at 150 MHz with the flow's resistances.
+At 137.5 MHz they are the same, but for the workload's ``VDD`` point, which
+lies 4.3 um west of it.
 
-- workload: at the mouth of the north-east inner channel beside the middle
-  gap (911.5, 1069.7 um on ``VDD`` and 913.0, 1066.0 um on ``VSS``)
-- default activity, ``VDD``: in the band east of the middle gap
-  (1179.9, 608.4 um)
-- default activity, ``VSS``: in the band below the north-east stack
-  (1080.6, 868.7 um)
+- workload, ``VDD``: in the band east of the middle gap (1007.5, 654.1 um)
+- workload, ``VSS``: at the mouth of the north-east inner channel beside
+  the middle gap (914.4, 1058.2 um)
+- default activity, ``VDD``: in the west of the band (354.2, 291.1 um)
+- default activity, ``VSS``: in the band below the north-west stack
+  (660.1, 853.6 um)
 
-Revision 2.2's workload points were at the mouth of the north-west inner
-channel (808.3, 1069.7 um), where its rails had no stack under the first
-strap pair. The sign-off command's ``ir`` check, which feeds every strap
-over its whole length, reads 0.063% on ``VDD`` and 0.071% on ``VSS`` at
-150 MHz, and 0.058% and 0.065% at 137.5 MHz (run rebuild-2.3; revision
-2.2: 0.113% and 0.094% at 150 MHz).
+The sign-off command's ``ir`` check, which feeds every strap over its whole
+length, reads 0.075% on ``VDD`` and 0.065% on ``VSS`` at 150 MHz, and
+0.069% and 0.060% at 137.5 MHz (run release-2.4; revision 2.3: 0.063% and
+0.071% at 150 MHz).
 
 The straps stood on a 75.6 um pitch until the same analysis of an earlier
 layout read 4.67% on ``VSS`` at the default activity, almost all of it in the
@@ -321,10 +324,10 @@ Clock
 
 ``clk`` enters on the west edge, 74.34 um above the south-west corner, and
 comes from the chip's clock pad. The block's tree starts at that pin, so
-the top must drive it early by the block's insertion. The
-Liberty views hold the insertion as the clock tree paths of ``clk``
-(nominal, without OCV), and the timing arcs count it in. The figures below
-are those of run rebuild-2.3, with the insertion read from its views.
+the top must drive it early by the block's insertion. The Liberty views
+hold the insertion as the clock tree paths of ``clk`` (nominal, without
+OCV), and the timing arcs count it in. The figures below are those of run
+release-2.4, with the insertion read from its views.
 
 .. list-table::
    :header-rows: 1
@@ -334,27 +337,27 @@ are those of run rebuild-2.3, with the insertion read from its views.
      - Mean arrival at the registers (ns)
      - Early and late arrival with 5% OCV (ns)
    * - slow
-     - 1.543 to 1.989
-     - 1.999
-     - 1.538 to 2.185
+     - 1.563 to 1.978
+     - 1.928
+     - 1.556 to 2.177
    * - typ
-     - 1.008 to 1.300
-     - 1.284
-     - 0.987 to 1.393
+     - 1.028 to 1.302
+     - 1.235
+     - 1.006 to 1.392
    * - fast
-     - 0.721 to 0.923
-     - 0.890
-     - 0.691 to 0.964
+     - 0.741 to 0.921
+     - 0.852
+     - 0.709 to 0.956
 
 The tree does not depend on the grade, so the table holds for both. The
 nominal insertion is read from the Liberty views, at zero slew on ``clk``.
 The mean arrival is what the port budgets count from, as the sign-off
-command reads it on its extraction (``axi_clk``: 1.966, 1.265 and 0.879
+command reads it on its extraction (``axi_clk``: 1.922, 1.222 and 0.835
 ns). The OCV arrivals are the earliest and the latest at any clock pin,
 memories included, in the own checks' timing sessions on the sign-off's
-extraction. There the own clock tree check reads 2.185 ns of insertion and
-0.485 ns of skew at slow, within the limits of 2.7 ns and 0.6 ns (revision
-2.2: 2.196 ns and 0.491 ns). The capture registers behind their clock gates
+extraction. There the own clock tree check reads 2.177 ns of insertion and
+0.457 ns of skew at slow, within the limits of 2.7 ns and 0.6 ns (revision
+2.3: 2.185 ns and 0.485 ns). The capture registers behind their clock gates
 are counted with the rest, and each channel's entry was moved up the tree
 by two levels until its registers met the main tree (``doc/floorplan.rst``,
 Clock tree). The top's neighbours of the block should be clocked at the
@@ -415,14 +418,14 @@ transfer is taken while the core is in reset. In functional mode that term
 comes from the last synchronizer stage, a register. In test mode the bypass
 hands ``rst_n`` straight to it, which makes a combinational path from the
 ``rst_n`` pin to ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in
-capture mode. Revision 2.3 keeps the gating and the bypass unchanged. The
-tester holds ``rst_n`` static in capture mode, so the path carries no
-transition there.
+capture mode. The tester holds ``rst_n`` static in capture mode, so the
+path carries no transition there.
 
 The path is timed with the ports' budgets. The reset input is bounded by
 one ``clk`` period and ``s_axi_wready`` keeps its 5.8 ns output budget, so
 what is left for the path's cells shrinks with the period. It is the worst
-setup path of any mode at both grades (run rebuild-2.3, slow corner):
+port path of capture mode at both grades, 0.013 ns behind the worst
+register path (run release-2.4, slow corner):
 
 .. list-table::
    :header-rows: 1
@@ -432,13 +435,12 @@ setup path of any mode at both grades (run rebuild-2.3, slow corner):
      - Slack to ``s_axi_wready`` (ns)
    * - 137.5 MHz
      - 1.472
-     - +0.766
+     - +0.765
    * - 150 MHz
      - 0.866
-     - +0.160
+     - +0.159
 
-The cells take 0.706 ns, ending in an ``sg13g2_buf_2`` output buffer. The
-path was the worst of any mode in releases 2.0 and 2.2 as well.
+The cells take 0.707 ns, ending in an ``sg13g2_buf_2`` output buffer.
 
 Port budgets
 ------------
@@ -490,11 +492,10 @@ resets carries 16 ns (40% of 40 ns) on ``clk``.
 Scan
 ----
 
-The block has eight chains of 452 or 453 flip-flops, 3,621 in all, spare
+The block has eight chains of 462 flip-flops, 3,696 in all, spare
 flip-flops aside. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Repair
-has put 4 to 20 inverters into each chain, always an even number between
-two neighbouring flip-flops, so every bit stays as it entered along the
-whole chain. ``test_mode`` is high in both test modes, and ``scan_en`` is
+has put 4 to 18 inverters into each chain, an even number in every chain,
+and every chain passes each bit uninverted from end to end. ``test_mode`` is high in both test modes, and ``scan_en`` is
 high in shift. Both are static within a mode. The block holds them by case
 analysis and times no path from them, so the Liberty views have no arcs on
 them, and the top must let them settle between modes.
@@ -507,7 +508,7 @@ between its last ``clk`` flip-flop and its first ``axi_clk`` flip-flop. It is
 the only change of clock in any chain (``doc/floorplan.rst``, section Scan).
 In test mode ``trip`` is held high. The own scan check shifts through every
 chain of the routed netlist in four states and reads back every bit without
-a mismatch, with ``trip`` high in every shift cycle (run rebuild-2.3).
+a mismatch, with ``trip`` high in every shift cycle (run release-2.4).
 
 Spare cells and ECOs
 --------------------
@@ -516,13 +517,16 @@ The block holds 88 groups of spare cells for metal-only changes, 704 cells
 in all (88 each of ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_and2_1``,
 ``sg13g2_or2_1`` and ``sg13g2_buf_2``) and 264 ``sg13g2_tielo`` cells that
-tie their inputs low. Every register has a group within 150 um along the
-routing axes, from its centre to the centre of the group's farthest spare.
-The farthest register (``u_eig_b0.dout_q[0]``) is 143.2 um from its nearest
-group, as ``make spares-count`` measures it in run rebuild-2.3
-(``doc/floorplan.rst``, section Spare cells). No spare is in use. The cells
-are named ``spare_*`` and stand in the netlist, the DEF and the GDS, but
-have no function. Their outputs are open, and the spare flip-flops have
+tie their inputs low. Every register should have a group within 150 um
+along the routing axes, from its centre to the centre of the group's
+farthest spare (``doc/floorplan.rst``, section Spare cells). Revision 2.4
+misses this on two registers. In run release-2.4 the own spare reach check
+(``make spare-reach``) fails on the capture register ``u_eig_b1.dout_q[0]``,
+154.4 um from its nearest group, and on the timing copy
+``u_input.g_slot[0].slot[7]_placed1`` at 150.5 um, and ``make spares-count``
+reads the same farthest register. No spare is in use. The cells are named
+``spare_*`` and stand in the netlist, the DEF and the GDS, but have no
+function. Their outputs are open, and the spare flip-flops have
 their clock tied, join no scan chain and are held in reset. They are left
 out of the block's cell counts.
 
@@ -550,7 +554,7 @@ table and fails if a cell was added, removed, resized or moved. Release
 ``make eco-empty`` runs the change file ``eco/empty.tcl``, which changes
 nothing, and checks that the variant's DEF, netlist, SPEF and GDS equal the
 base's (the GDS without its write dates). ``make signoff`` runs it, and on
-the revision 2.3 base all four files are equal (run rebuild-2.3).
+the revision 2.4 base all four files are equal (run release-2.4).
 
 Antennas at the edge
 --------------------
@@ -559,9 +563,8 @@ The abstract carries each signal pin's antenna figures, computed from the
 layout. An input's gate area is that of the cell its net reaches, and an
 output's diffusion area is that of its driver. The four unused address
 inputs reach no cell and carry no figure. The areas below are those of run
-rebuild-2.3's abstract, with each pin's cell read from its routed netlist.
-52 pins have another cell than in revision 2.2, among them five
-demodulator inputs that now enter through a delay cell.
+release-2.4's abstract, with each pin's cell read from its routed netlist.
+28 pins have another cell than in revision 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -570,52 +573,52 @@ demodulator inputs that now enter through a delay cell.
      - Cell inside
      - Gate area (um2)
      - Diffusion area (um2)
-   * - 122 inputs, all others
+   * - 124 inputs, all others
      - ``sg13g2_buf_1``
      - 0.1807
      -
-   * - ``dm_fwd_i[1,5,8,9]``, ``dm_fwd_q[1]``
+   * - ``dm_fwd_i[1,8]``, ``scan_in[2]``
      - ``sg13g2_dlygate4sd1_1``
      - 0.1092
      -
-   * - ``rst_n``, ``test_mode``, ``scan_in[1]``
+   * - ``rst_n``, ``dm_fwd_i[5]``
      - ``sg13g2_buf_2``
      - 0.2132
      -
-   * - ``dm_valid``, ``scan_en``, ``scan_in[2:4]``, ``scan_in[6]``
+   * - ``dm_valid``, ``scan_in[1]``, ``scan_in[3:6]``
      - ``sg13g2_buf_4``
      - 0.3146
+     -
+   * - ``scan_en``
+     - ``sg13g2_buf_8``
+     - 0.7254
      -
    * - ``clk``
      - ``sg13g2_buf_16``
      - 1.4508
      -
-   * - 82 outputs, all others
+   * - 92 outputs, all others
      - ``sg13g2_buf_1``
      -
      - 0.7086
-   * - ``bs_data[5:11,14,16,19,38]``, ``s_axi_rdata[26,31]``,
-       ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``
+   * - ``bs_data[18,38,39]``, ``s_axi_arready``, ``s_axi_awready``,
+       ``s_axi_wready``
      - ``sg13g2_buf_2``
      -
      - 0.7068
-   * - ``bs_data[24:29,31]``
+   * - ``trip``, ``bs_data[24:30]``
      - ``sg13g2_inv_2``
      -
      - 0.7068
-   * - ``bs_data[30,32:34,37]``
+   * - ``bs_valid``, ``bs_data[31:34,36,37]``
      - ``sg13g2_inv_1``
      -
      - 0.6324
-   * - ``scan_out[3]``
-     - ``sg13g2_dlygate4sd3_1``
-     -
-     - 0.6772
    * - ``scan_out[0:2,4:6]``
      - ``sg13g2_buf_4``
      -
      - 1.4136
-   * - ``trip``, ``bs_data[35,36]``
+   * - ``bs_data[35]``
      - ``sg13g2_inv_4``
      -
      - 1.4136
@@ -639,14 +642,12 @@ Fast corner
 
 The kit characterizes the SRAMs' fast view at -55 C and the cells' at
 -40 C, so the block's fast timing and its fast Liberty view mix the two. The
-sign-off command's slack check reads a hold slack at fast of +0.072 ns in
-every mode and at both grades, from ``scan_in[1]`` to the scan data pin of
-the capture register ``u_prod0.dout_q[24]``, and it rests on that mixed
-corner (run rebuild-2.3, revision 2.2: +0.084 ns). The worst memory data
-inputs hold by +0.098 ns there (``u_prod1`` ``A_DIN[1]`` and ``u_wlim``
-``A_DIN[29]``, own checks' timing session). The own memory-pin check, which
-revision 2.3 runs for ``sar_checker`` as well, holds every memory input to
-at least 0.075 ns and passes.
+sign-off command's slack check reads a hold slack at fast of +0.099 ns in
+every mode and at both grades, from ``u_bsum_unit.word_a[61]`` to the
+memory data input ``u_bsum`` ``A_DIN[61]``, and it rests on that mixed
+corner (run release-2.4, revision 2.3: +0.072 ns). The own memory-pin check
+holds every memory input to at least 0.075 ns and passes. Its worst input
+of each memory holds by 0.099 to 0.139 ns (own checks' timing session).
 
 Hand-off views
 --------------
@@ -686,13 +687,15 @@ of a layout that is already in ``DIR``.
 
 The Liberty views are of the functional mode. They carry the block's 5%
 OCV in every timing arc, so the top must not derate the block's cells again.
-Only the clock tree paths are nominal. From revision 2.3 they are written
-with each input of a gate timed on its own, as the block's own timing and
-the sign-off time it (``tools/timing_view.tcl``, as for the derivative).
-One view a corner serves both grades, because a view written with the
-clock at 6.666 ns equals the one written at 7.272 ns byte for byte, which
-was checked again at all three corners on revision 2.3's layout. The top times the block with the same views at either grade,
-with its own constraints for the period.
+Only the clock tree paths are nominal. The views are written with each
+input of a gate timed on its own, as the block's own timing and the sign-off
+time it (``tools/timing_view.tcl``, as for the derivative). One view a corner serves
+both grades, because a view written with the clock at 6.666 ns equals the
+one written at 7.272 ns byte for byte. That was checked at all three
+corners on revision 2.3's layout and not repeated on revision 2.4's, whose
+views the views check times at both periods (below). The top times the
+block with the same views at either grade, with its own constraints for the
+period.
 
 The written constraints name the register nearest the mean clock arrival at
 the slow corner as the reference of every port delay. Read at typ and fast,
@@ -703,7 +706,7 @@ much.
 ``scripts/check_views.py`` checks the views against the layout
 (``runs/views.rst``), and ``make views-check`` runs it with the comparison
 of the layout and every view with the release's checksums
-(``RELEASE_DIGEST``, ``eco/release_2.3.sha256`` for this release), which
+(``RELEASE_DIGEST``, ``eco/release_2.4.sha256`` for this release), which
 must list them all. The check of the views has three parts:
 
 - the abstract against the final DEF and the pin order (263 signal pins)
@@ -712,25 +715,24 @@ must list them all. The check of the views has three parts:
 - each mode's written constraints against its sources at slow, with the
   period read from the constraints
 
-On run rebuild-2.3 the abstract and the pin order match the final DEF,
-every Liberty arc is within 0.49% of the block's own timing at every corner
-and grade (the ``s_axi_wstrb`` setup arcs within 0.22%), and the written
-constraints match their sources in every mode. ``eco/release_2.3.sha256``
-lists that run's layout and views in 18 files.
+In run release-2.4 the abstract and the pin order match the final DEF,
+every Liberty arc is within 0.42% of the block's own timing at every corner
+and grade, and the written constraints match their sources in every mode.
+The layout and views equal ``eco/release_2.4.sha256`` in 18 of 18 files.
 
-Revision 2.3's views against revision 2.2's (the views of run release-2.2):
+Revision 2.4's views against revision 2.3's (``eco/release_2.3.sha256``):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Against revision 2.2
+     - Against revision 2.3
    * - ``sar_checker.lef``
      - The same size, pins, pin shapes, supply pin shapes and obstructions,
        all equal to release 2.0's (``make abstract-check``), and every other
-       line the same but for the antenna figures. 253 signal pins have
-       other antenna figures, 52 of them another gate or diffusion area
+       line the same but for the antenna figures. 254 signal pins have
+       other antenna figures, 28 of them another gate or diffusion area
        (``scripts/compare_abstracts.py``).
    * - ``sar_checker_pins.txt``
      - The same, byte for byte.
@@ -739,9 +741,9 @@ Revision 2.3's views against revision 2.2's (the views of run release-2.2):
        straps and a via stack at every crossing of a rail with a strap of
        its net. The GDS files themselves were not compared.
    * - ``sar_checker.v``, ``sar_checker.spef``
-     - The same synthesis at 6.666 ns (30,041 cells, the netlist equal to
-       revision 2.2's byte for byte), placed and routed again. The routed
-       netlists were not compared.
+     - A new synthesis at 6.666 ns with change C4 (29,943 cells against
+       30,041), placed and routed again. The routed netlists were not
+       compared.
    * - ``sar_checker_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - The same 263 pins and the same 510 arcs at each corner, by pin,
        related pin, type and sense. Every arc's tables hold new values,
@@ -758,7 +760,7 @@ Six-memory derivative
 ---------------------
 
 The level ``sar_checker_m6`` is a second part with the function, ports,
-register map, ``ID`` (0x5A4C0200) and latencies of revision 2.1. Channel
+register map, ``ID`` (0x5A4C0200) and latencies of ``sar_checker``. Channel
 A's matrices and channel B's eigenvectors are each held in one 512x64
 memory instead of two 256x64 memories (:doc:`specification`, section
 Six-memory derivative). The chip holds one checker, so it takes either
@@ -766,21 +768,26 @@ part. The top module keeps its name, so the cell is ``sar_checker`` in the
 derivative's netlist, LEF and Liberty views as well, and only the view files
 are named by level (``sar_checker_m6.*``).
 
-The derivative has an outline of its own, and its pins are placed anew by
+This section describes the derivative's revision 3.1. It is release 3.0's
+derivative with change C4, placed and routed again in release 3.0's die and
+core, with release 3.0's pins (``flow/pin_positions_m6.txt``) and supply
+straps, at a placement density of 0.49. Revision 3.1 is therefore a drop-in
+replacement for release 3.0. Its figures come from run release-2.4.
+
+The derivative has an outline of its own, and its pins are placed by
 interface, so it is not a drop-in for the abstract of ``sar_checker``. The
 top places it from its own LEF. Release 3.0's abstract is listed in
-``eco/abstract_m6_3.0.txt`` (265 pins, from the LEF of the release
-candidate, run rebuild-m6-3.0b), which is the drop-in base of later releases
-of the derivative. ``make abstract-check LEVEL=sar_checker_m6`` holds them
-to it as those of ``sar_checker`` are held to release 2.0's.
+``eco/abstract_m6_3.0.txt`` (265 pins), which is the drop-in base of later
+releases of the derivative. ``make abstract-check LEVEL=sar_checker_m6``
+holds them to it as those of ``sar_checker`` are held to release 2.0's.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
-     - ``sar_checker`` (revision 2.3)
-     - ``sar_checker_m6``
+     - ``sar_checker`` (revision 2.4)
+     - ``sar_checker_m6`` (revision 3.1)
    * - Memories
      - four 256x64 and four 64x64
      - two 512x64 and four 64x64
@@ -789,7 +796,7 @@ to it as those of ``sar_checker`` are held to release 2.0's.
      - 1640.64 x 1171.80 um (1.9225 mm2)
    * - Pins
      - release 2.0's places
-     - placed by interface on the same edges and layers
+     - release 3.0's places, by interface on the same edges and layers
    * - Supply straps
      - 46 ``VDD``, 44 ``VSS``
      - 44 ``VDD``, 43 ``VSS``
@@ -803,20 +810,16 @@ to it as those of ``sar_checker`` are held to release 2.0's.
 Outline and pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is sized from the derivative's own netlist at 53% and 1.4:1
-(``doc/floorplan.rst``, section Six-memory derivative), with the origin at
-the south-west corner. The ports are those of ``sar_checker``, 263 signal
-pins, each a shape 0.2 um wide that reaches 0.72 um into the die, on Metal3
-at the sides and Metal2 or Metal4 on the south edge. No pin stands on the
-north edge. The west and east pins stand below the memory columns, where
-the logic band reaches the side edges. The spans are those of the release
-candidate (run rebuild-m6-3.0b), and the release's
-``sar_checker_m6_pins.txt`` gives the place of every pin.
-
-``clk`` stands from x 0 to 0.72 um like the other west pins. In the
-release candidate of commit d8cbcd2 it stood from x -0.36 to 0.36 um, half
-a pin past the die's west edge, and its abstract's obstructions reached
-past the die with it. That layout was not released.
+The die and core are release 3.0's, which were sized from that release's
+netlist at 53% and 1.4:1 (``doc/floorplan.rst``, section Six-memory
+derivative), with the origin at the south-west corner. The ports are those
+of ``sar_checker``, 263 signal pins, each a shape 0.2 um wide that reaches
+0.72 um into the die, on Metal3 at the sides and Metal2 or Metal4 on the
+south edge. No pin stands on the north edge. The west and east pins stand
+below the memory columns, where the logic band reaches the side edges.
+``clk`` stands from x 0 to 0.72 um like the other west pins. The pins are
+fixed from ``flow/pin_positions_m6.txt``, which holds release 3.0's places,
+and the release's ``sar_checker_m6_pins.txt`` gives the place of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -853,8 +856,8 @@ Supply of the derivative
 
 The supply pins are TopMetal1 straps as in ``sar_checker``: 4 um wide, full
 height, in ``VDD`` and ``VSS`` pairs on a 37.8 um pitch, with one more
-``VDD`` strap over a supply pin of ``u_prod1``. The centres below are those
-of the release candidate (run rebuild-m6-3.0b).
+``VDD`` strap over a supply pin of ``u_prod1``. The straps are release
+3.0's.
 
 .. list-table::
    :header-rows: 1
@@ -871,25 +874,72 @@ of the release candidate (run rebuild-m6-3.0b).
 
 The memories' supplies join ``VDD`` and ``VSS`` inside the block, and there
 is one supply domain. Every Metal1 rail keeps its via stack under every
-strap pair, as ``sar_checker`` also does from revision 2.3, and the stacks
-are two cuts wide to leave the router more tracks under the straps
-(:doc:`floorplan`, section Power grid of the derivative). The top feeds the
-straps on TopMetal2 as stated for ``sar_checker`` (section Supply), with a
-TopVia2 array at every crossing of a line with a full-height strap of its
-own net. The block's share of the 3% drop limit stays 1.0%. ``make ir-feed
-LEVEL=sar_checker_m6`` runs the feed analysis, and the release record
-(``runs/release_3.0.rst``) gives the current per rail and the drops at that
-feed. Routing over the block, the TM2.bR spacing and the strap ends are as
-in section Routing over the block.
+strap pair, as in ``sar_checker``, and the stacks are two cuts wide to
+leave the router more tracks under the straps (:doc:`floorplan`, section
+Power grid of the derivative). The own rail stack check counts 4,653
+crossings on ``VDD`` and 4,664 on ``VSS``, each with a full stack (run
+release-2.4). The top feeds the straps on TopMetal2 as stated for
+``sar_checker`` (section Supply), with a TopVia2 array at every crossing of
+a line with a full-height strap of its own net. The block's share of the 3%
+drop limit stays 1.0%. ``make ir-feed LEVEL=sar_checker_m6`` runs the feed
+analysis, which in run release-2.4 reads the following currents and worst
+drops, ``VDD`` / ``VSS``, and passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Current (power)
+     - Drop, flow resistances
+     - Drop, kit resistances
+   * - workload
+     - 16.4 mA (19.73 mW)
+     - 0.121% / 0.092%
+     - 0.095% / 0.093%
+   * - default
+     - 107 mA (128.9 mW)
+     - 1.409% / 0.712%
+     - 0.977% / 1.080%
+
+The workload stays within the block's 1.0% share on both rails. At the
+default activity the block is over its share on ``VDD`` with the flow's
+resistances and on ``VSS`` with the kit's, and within 3% on each rail. The
+sign-off command's ``ir`` check reads 0.094% on ``VDD`` and 0.093% on
+``VSS``. Routing over the block, the TM2.bR spacing and the strap ends are
+as in section Routing over the block.
 
 Clock, resets and grade of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` enters on the west edge, 12.56 um above the south-west corner. The
 Liberty views hold the tree's insertion as for ``sar_checker``, and the
-release record gives its figures, against which the top clocks the block's
-neighbours. ``axi_clk_en`` and the AXI4-Lite relation to ``clk`` are as in
-section Clock.
+columns below are read as in section Clock (run release-2.4). The top
+clocks the block's neighbours at the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, nominal, rise (ns)
+     - Mean arrival at the registers (ns)
+     - Early and late arrival with 5% OCV (ns)
+   * - slow
+     - 1.560 to 1.984
+     - 1.983
+     - 1.550 to 2.185
+   * - typ
+     - 1.032 to 1.301
+     - 1.282
+     - 1.006 to 1.391
+   * - fast
+     - 0.746 to 0.930
+     - 0.892
+     - 0.712 to 0.966
+
+The mean arrival of ``axi_clk`` is 1.973, 1.280 and 0.891 ns. The own clock
+tree check reads 2.185 ns of insertion and 0.472 ns of skew at slow, within
+the limits of 2.7 ns and 0.6 ns. ``axi_clk_en`` and the AXI4-Lite relation
+to ``clk`` are as in section Clock.
 
 The resets are those of ``sar_checker``, with the same minimum low times,
 except that the memory clear after the core reset takes 512 cycles.
@@ -904,10 +954,34 @@ The derivative has one grade, 137.5 MHz (``clk`` 7.272 ns, ``axi_clk``
 ``signoff/sar_checker_m6.toml`` in the ``func``, ``shift`` and ``capture``
 modes. It must not be clocked at 150 MHz, because the read path of the
 512x64 memories does not meet 6.666 ns (:doc:`specification`, section Grade
-of the derivative). The port budgets are those of the 137.5 MHz grade in
-section Port budgets. The scan interface is that of ``sar_checker``: eight
-chains from ``scan_in[n]`` to ``scan_out[n]``, with the ``axi_clk``
-flip-flops at the end of chain 3 behind one lockup latch.
+of the derivative). Its worst slacks and the workload's power, from the
+sign-off reports of run release-2.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup, any mode
+     - Setup, functional mode
+     - Hold, fast corner
+     - Workload power
+   * - 137.5 MHz
+     - +0.143 (func and capture)
+     - +0.143
+     - +0.099
+     - 19.83 mW
+
+The worst setup path is the read of the 512x64 memory ``u_mat_a``
+(``A_DOUT[17]`` to ``u_mat_a.dout_q[17]``). The worst hold is at the data
+input ``A_DIN[2]`` of ``u_prod0``, on the mixed fast corner of section Fast
+corner. The port budgets are those of the 137.5 MHz grade in section Port
+budgets.
+
+The scan interface is that of ``sar_checker``: eight chains from
+``scan_in[n]`` to ``scan_out[n]``, with the 94 ``axi_clk`` flip-flops at the
+end of chain 3 behind one lockup latch. The derivative's chains hold 430
+flip-flops each, 3,440 in all, and the own scan check reads back every bit
+of every chain without a mismatch (run release-2.4).
 
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,14 +991,14 @@ checkout in ``build/flow_m6`` and then every view into
 ``build/flow_m6/views``.
 
 The derivative's Liberty views are written with each input of a gate timed
-on its own, as the block's own timing and the sign-off time it. The model
-writer's default times two inputs that one port reaches as switching
-together; on the derivative a falling ``s_axi_wstrb`` reaches both inputs
-of one NAND before ``u_axi.state[1]``, and the default made those four
-setup arcs 0.02 to 0.03 ns pessimistic (1.3 to 1.8%, past the views
-check's 1%; runs release-3.0a and m6-trial-i). With the setting each arc is
-within 0.52% at every corner. ``sar_checker``'s views are written the same
-way from revision 2.3 (section Hand-off views).
+on its own, as the block's own timing and the sign-off time it, and as
+``sar_checker``'s are (section Hand-off views). The model writer's default
+times two inputs that one port reaches as switching together. On the
+derivative a falling ``s_axi_wstrb`` reaches both inputs of one NAND before
+``u_axi.state[1]``. On release 3.0's layout the default made those setup
+arcs 1.3 to 1.8% pessimistic, past the views check's 1%. With the setting
+every arc of revision 3.1 is within 0.42% at every corner (run
+release-2.4).
 
 .. list-table::
    :header-rows: 1
@@ -955,9 +1029,23 @@ derivative must read these files and not those of ``sar_checker``, since
 both define a cell named ``sar_checker``. ``make views-check
 LEVEL=sar_checker_m6`` checks the views against the layout and compares
 the layout and every view with the level's checksum list
-(``eco/release_3.0_m6.sha256``, 16 files). That list was written from the
-release candidate built at commit c815f17 in an empty folder (run
-rebuild-m6-3.0b), whose layout the release's sign-off (run release-3.0)
-judges. The first release run (release-3.0a, on commit d8cbcd2) failed the
-LEF check of this target on the clock pin that stood past the die's edge,
-and did not release.
+(``eco/release_3.1_m6.sha256``, 16 files). In run release-2.4 the check
+passes, and the layout and views equal that list in 16 of 16 files.
+
+Revision 3.1's views against release 3.0's (``eco/release_3.0_m6.sha256``),
+compared as in section What the top must read again:
+
+- The size, the 265 pins with their shapes and the obstructions, 617 shapes
+  in all, equal release 3.0's (``make abstract-check LEVEL=sar_checker_m6``),
+  and the pin order file is release 3.0's byte for byte.
+- The antenna figures of 253 of the 263 signal pins differ, 30 of them in
+  gate area (10 inputs) or diffusion area (20 outputs). Without its antenna
+  statements the LEF equals release 3.0's line for line.
+- The Liberty views have the same 263 pins and 510 arcs at each corner, by
+  pin, related pin, type and sense, and every arc's tables hold new values.
+- The written constraints are release 3.0's line for line, except for the
+  reference registers of the port delays.
+
+So a top built for release 3.0 keeps its floorplan, pins and supply
+connections, and reads the new LEF for its antenna figures, the new Liberty
+views for timing and the new written constraints.
