@@ -784,8 +784,10 @@ release-2.4.
        change.
      - documents (:doc:`specification`, Clocks, resets and modes;
        :doc:`integration`, Resets; :doc:`interface`, AXI4-Lite port)
-     - documented; no simulation of pulses of 4 to 6 cycles was run in
-       this revision
+     - documented; the testbench and the four-state bench apply ``rst_n``
+       at 6 cycles, alone and with ``s_axi_aresetn``, and pass on the RTL
+       and the released netlists of both levels (run benches-0fea713);
+       pulses of 4 and 5 cycles, below the minimum, were not simulated
    * - R67
      - Comments in ``flow/config.mk``, ``flow/pdn.tcl`` and
        ``flow/after_pdn.tcl`` and a paragraph of :doc:`floorplan` still

@@ -9,11 +9,11 @@ the test cases. The testbench drives the block through its ports only and
 compares every result, block sum, trip cause and trip time with the model or
 with the rules of the interface.
 
-The checkout holds revision 2.2 of the block, which reads ``ID`` as
+The checkout holds revision 2.4 of the block, which reads ``ID`` as
 0x5A4C0200 and refuses a start while any ``TRIP_CAUSE`` bit is latched.
-Revision 2.2 is revision 2.1's RTL placed and routed again for a 150 MHz
-speed grade beside the specification's 137.5 MHz (:doc:`specification`,
-section Speed grades).
+Revision 2.4 is revision 2.1's RTL with change C4 (each write-mask half
+select held twice), placed and routed for a 150 MHz speed grade beside the
+specification's 137.5 MHz (:doc:`specification`, section Speed grades).
 The six-memory derivative, ``sar_checker_m6``, is checked with the same
 benches and one of its own (section Six-memory derivative).
 ``make test`` runs the model check, the check of the committed cases, the
@@ -220,7 +220,9 @@ together in Verilator in run mutants-default (see Mutants).
      - ``spacing``
      - the run started in each cycle of a vector, 12 cycles before to 12 after
        the write is taken. Spacings of 550, 549, 551, 540 (``MIN_SPACING``),
-       539, 560 (``MAX_SPACING``), 561, 8 and 500. A first beat one cycle
+       539, 560 (``MAX_SPACING``), 561 after an early vector (one past
+       ``MAX_SPACING``: the missed cause is set and the vector must be taken
+       and checked), 8 and 500. A first beat one cycle
        before S or at S is early, and one after it is taken. A malformed
        vector's first beat sets the spacing reference. Framing faults (wrong
        channel, ``dm_last`` on channel 3 or missing on 7, a gap, a lone beat,
@@ -271,11 +273,13 @@ together in Verilator in run mutants-default (see Mutants).
      - passes
    * - R4, R21, R25
      - ``resets``
-     - each reset alone at 4 cycles and longer in mid-traffic (vectors, sums
-       and reads of ``ID`` across it), both together, overlapping, a core
-       reset against a cause on its way in, an access in the first cycle
-       after each reset (a write to the last word of each memory lands after
-       the clear). Each reset asserted in each cycle of a register write, a
+     - each reset alone at its minimum length (``rst_n`` 6 cycles,
+       ``s_axi_aresetn`` 4) and longer in mid-traffic (vectors, sums and
+       reads of ``ID`` across it), both asserted together and each released
+       at its own minimum, overlapping, a 6-cycle core reset against a cause
+       on its way in, an access in the first cycle after each reset (a write
+       to the last word of each memory lands after the clear). Each reset
+       asserted at its minimum length in each cycle of a register write, a
        register read and a memory write (offsets -4 to 14), with the outcome
        classes in order, and the AXI reset against ``TRIP_CAUSE`` and config
        writes while a cause is latched.
@@ -300,17 +304,23 @@ together in Verilator in run mutants-default (see Mutants).
    * - random start
      - ``random`` (seeds 1 and 2, one run with ``+rounds=2``)
      - 300 to 3,300 cycles of random beats, AXI transfers and ``bs_ready``,
-       then both resets at random lengths and offsets. Defaults afterwards
-       and a bit-exact run.
+       then ``rst_n`` and, 0 to 4 cycles later, ``s_axi_aresetn`` asserted,
+       both held together for 6 to 9 cycles and released in random order 0
+       to 4 cycles apart, so each is low for at least 6 cycles. Defaults
+       afterwards and a bit-exact run.
      - passes
    * - R6
      - ``tb/fault``
      - see Fault injection
      - passes
 
-The status is that of Verilator 5.046 in run mutants-default and of the
-team simulator in four states, on the revision 2.0 RTL. Runs from random
-and all-ones register start states were not repeated on this revision.
+The status is that of run benches-0fea713 (``runs/benches_0fea713.rst``):
+the sign-off's ``bench`` on the RTL of both levels at both grades of
+``sar_checker``, and its ``gatesim`` on the synthesized and final netlists
+of release 2.4, each run from three random register start states and from
+all ones, all in Verilator 5.046. A run of the whole bench in the team
+simulator in four states was last made on the revision 2.0 RTL, with the
+earlier bench, and was not repeated.
 
 The sequence cause cannot be set at the ports, so ``start_refusal`` leaves
 it to the fault bench. ``scan_out`` is not watched across a refused start,
@@ -480,8 +490,10 @@ no delays, through ``make own-checks``:
   connections exchanged, one tied low, one left undriven, the AXI clock
   gate's test enable tied low, and ``trip`` driven low.
 - ``tb/xprop/sar_checker_xprop_tb.sv`` (``xprop-check``) starts from X,
-  holds both resets low for 4 ``clk`` cycles, and checks that no control
-  output is unknown afterwards, on the RTL and on the netlist.
+  asserts both resets together and releases each at its minimum length
+  (``s_axi_aresetn`` after 4 ``clk`` cycles, ``rst_n`` after 6), and checks
+  that no control output is unknown afterwards, on the RTL and on the
+  netlist, in both phases of ``axi_clk_en``.
 
 Rail via stacks
 ---------------
@@ -1314,15 +1326,12 @@ Where the documents leave a case open, the testbench takes the reading below.
   the core has not carried out ends with SLVERR.
 - In test mode the core reset reaches the registers without its
   synchronizer, so a tester can pulse it with the clock held. The testbench
-  takes such a pulse, at least 4 ``clk`` periods long, as a core reset like
-  any other, after which every register holds its reset value.
+  takes such a pulse, 8 ``clk`` periods long as it applies it, as a core
+  reset like any other, after which every register holds its reset value.
 
 Open items
 ----------
 
-- At a spacing of ``MAX_SPACING`` + 1 the testbench checks the missed cause
-  alone. It accepts the vector whether or not it is checked, although the
-  specification has it taken.
 - The testbench measures a trip latency of 8 cycles for limit and mismatch
   causes, the same at every point, as the specification's pipeline table
   derives it. The fault bench checks the sequence cause but not its

@@ -103,8 +103,9 @@ outline-check:
 	python3 scripts/check_outline.py $(FLOW_RESULTS)/2_1_floorplan.def $(FINAL_RESULTS)/6_final.def --lef $(FLOW_LEFS)
 
 # FOUR-STATE SIMULATION
-# The final netlist and the RTL start from X, with both resets at their
-# minimum length in either phase of axi_clk_en.
+# The final netlist and the RTL start from X, with both resets asserted
+# together and each released at its minimum length (rst_n 6 clk cycles,
+# s_axi_aresetn 4), in either phase of axi_clk_en.
 XPROP_BENCH = tb/xprop/sar_checker_xprop_tb.sv
 XPROP_RUNS = netlist_0 netlist_1 rtl_0 rtl_1
 

@@ -47,7 +47,12 @@ bars are the TopMetal1 supply straps.
 Two parts are released, and run release-2.4 judged both: `make signoff
 SIGNOFF_ARGS=--record` on a clone of depth 1 of the release commit rebuilt
 both levels to GDS and judged all three configurations
-(`runs/release_2.4.rst`). The derivative `sar_checker_m6` is revision 3.1,
+(`runs/release_2.4.rst`). Run benches-0fea713 simulated the RTL and the
+released netlists of both levels with the benches as they are now, which
+apply the core reset at its minimum of 6 cycles: the sign-off's `bench`,
+`gatesim`, `coverage`, `mutants` and `faults` of all three configurations,
+the fault bench and the four-state check (`runs/benches_0fea713.rst`).
+The derivative `sar_checker_m6` is revision 3.1,
 signed off at 137.5 MHz by `signoff/sar_checker_m6.toml` with the locked
 `signoff/sar_checker_m6.limits.toml`.
 
@@ -89,17 +94,17 @@ runs).
 | power on the workload at most 21.3 mW (the chip's budget) | 19.43 mW (2.3: 19.25) | 17.81 mW (2.3: 17.65) | release-2.4, sign-off `power`, `goals` | 19.83 mW, memories 5.01 mW (3.0: 20.09) (sign-off `power`, `goals`) |
 | static IR drop within 3% per rail | 0.075% fed over the straps; at the stated TopMetal2 feed 0.185% / 0.156% on the workload and 2.155% / 1.722% at the default activity (240 mW), every rail stack kept (2.3: 1.62% / 0.96%) | 0.069%; 0.169% / 0.143% and 1.975% / 1.579% | release-2.4, sign-off `ir`; ir-feed | 0.094% fed over the straps; at the stated TopMetal2 feed 0.121% / 0.092% on the workload and 1.409% / 0.712% at the default activity (128.9 mW), every rail stack kept (sign-off `ir`; ir-feed) |
 | every rail via stack kept | 9,662 of 9,662 crossings of a rail with a strap of its net carry a two-cut stack | the same layout | release-2.4, own rail-stacks-check | 9,317 of 9,317 (own rail-stacks-check) |
-| 250 kS/s sustained | 272.7 kS/s at 550 cycles a vector (FIGURE ksps 250.0, counted at 137.5 MHz) | 250.0 kS/s (FIGURE ksps) | release-2.4, sign-off `bench` (workload) | 250.0 kS/s (FIGURE ksps) (sign-off `bench`) |
-| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | 512 | release-2.4, sign-off `bench` (workload) | 512 (sign-off `bench`) |
-| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | 8 | release-2.4, sign-off `bench` (trip) | 8 at every point (sign-off `bench`) |
-| results, block sums and trips bit-exact on the workload | 12 of 12 runs of the locked testbench on the RTL and on the synthesized and final netlists, at 6.666 ns | the same, at 7.272 ns | release-2.4, sign-off `bench`, `gatesim` | 12 of 12 runs on the RTL and on the synthesized and final netlists; the clear bench passes (sign-off `bench`, `gatesim`; clear-bench) |
-| coverage at least 90% of lines and branches | 99.3% of lines, 99.1% of branches | the same | release-2.4, sign-off `coverage` | 99.3% of lines, 99.1% of branches (sign-off `coverage`) |
-| mutants | 28 of 30, 20 of 20 in control logic (the fault bench counts as an extra bench) | the same draw | release-2.4, sign-off `mutants` | 29 of 30, 20 of 20 in control logic (sign-off `mutants`) |
+| 250 kS/s sustained | 272.7 kS/s at 550 cycles a vector (FIGURE ksps 250.0, counted at 137.5 MHz) | 250.0 kS/s (FIGURE ksps) | benches-0fea713, sign-off `bench` (workload) | 250.0 kS/s (FIGURE ksps) (run benches-0fea713, sign-off `bench`) |
+| both channels finish a vector in 512 cycles | 512 (FIGURE vector_cycles) | 512 | benches-0fea713, sign-off `bench` (workload) | 512 (run benches-0fea713, sign-off `bench`) |
+| trip latency constant, at most 20 cycles | 8 at every point (FIGURE trip_latency) | 8 | benches-0fea713, sign-off `bench` (trip) | 8 at every point (run benches-0fea713, sign-off `bench`) |
+| results, block sums and trips bit-exact on the workload | 12 of 12 runs of the locked testbench on the RTL and on the synthesized and final netlists, at 6.666 ns | the same, at 7.272 ns | benches-0fea713, sign-off `bench`, `gatesim` | 12 of 12 runs on the RTL and on the synthesized and final netlists (run benches-0fea713, sign-off `bench`, `gatesim`); the clear bench passes (ci-0fea713, clear-bench) |
+| coverage at least 90% of lines and branches | 99.3% of lines, 99.1% of branches | the same | benches-0fea713, sign-off `coverage` | 99.3% of lines, 99.1% of branches (run benches-0fea713, sign-off `coverage`) |
+| mutants | 28 of 30, 20 of 20 in control logic (the fault bench counts as an extra bench) | the same draw | benches-0fea713, sign-off `mutants` | 29 of 30, 20 of 20 in control logic (run benches-0fea713, sign-off `mutants`) |
 | the layout is the RTL | `equiv` and `rtl` pass | the same | release-2.4, sign-off `equiv`, `rtl` | `equiv` and `rtl` pass (sign-off) |
 | DRC and LVS clean | 0 DRC markers, LVS clean | the same layout | release-2.4, sign-off `drc`, `lvs` | 0 DRC markers, LVS clean (sign-off `drc`, `lvs`) |
 | outline 1.4:1, 53% starting utilization | release 2.0's die 1709.76 x 1220.94 um (2.0875 mm2) and core, kept | the same | release-2.4, own outline-check | release 3.0's die 1640.64 x 1171.80 um (1.9225 mm2, goal 1.91 to 1.97) and core, kept; 52.9% at the floorplan (own outline-check, sign-off `goals`) |
 | drop-in for earlier releases: die, pins, straps and obstructions | the abstract equals release 2.0's in 265 pins and 629 shapes | the same | release-2.4, own abstract-check | the abstract equals release 3.0's in 265 pins and 617 shapes (own abstract-check) |
-| no control output unknown after reset | none unknown, RTL and final netlist | the same netlist | release-2.4, own xprop-check | none unknown, RTL and final netlist (own xprop-check) |
+| no control output unknown after reset | none unknown, RTL and final netlist, after `rst_n` held 6 cycles and `s_axi_aresetn` 4 | the same netlist | benches-0fea713, own xprop-check | none unknown, RTL and final netlist (run benches-0fea713, own xprop-check) |
 | scan chains shift through every flip-flop | 8 chains of 462, one lockup latch | the same | release-2.4, own scan-check | 8 chains of 430, one lockup latch (own scan-check) |
 | TopMetal2 spacing (TM2.bR) | no TopMetal2 drawn, 0 violations | the same | release-2.4, own topmetal2-check | no TopMetal2 drawn, 0 violations (own topmetal2-check) |
 | spare cells within 150 um of every register | **missed**: 88 groups of 8 cells; two registers stand farther from a wholly free group, 154.4 um (`u_eig_b1.dout_q[0]`) and 150.5 um (a held-vector copy); open in `signoff/pending` | the same | release-2.4, own spare-check, spare-reach, spares-count | 85 groups of 8 cells; farthest register 139.0 um (own spare checks) |
@@ -299,8 +304,10 @@ Known misses and weaknesses of both levels (`doc/verification.rst`,
   default activity of the drop check is a stress case whose power depends
   on how the held test inputs propagate (`runs/power_default_activity.rst`).
 - The minimum low time of `rst_n` of 6 `clk` cycles rests on the reasoning
-  in the specification (Clocks, resets and modes); no simulation of pulses
-  of 4 to 6 cycles was run in this release.
+  in the specification (Clocks, resets and modes). The benches apply the
+  core reset at 6 cycles and longer (run benches-0fea713); no pulse of 4 or
+  5 cycles, below the minimum, was simulated, so the margin of the minimum
+  is not measured.
 - The seeded mutant draws of release 2.0 left survivors; nine were analysed
   as unreachable or unsettled, and the rest are listed but not analysed.
 - Runs from random and all-ones register start states were not repeated
