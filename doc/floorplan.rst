@@ -878,7 +878,7 @@ The level ``sar_checker_m6`` holds channel A's matrices in one 512x64
 memory (``u_mat_a``) and channel B's eigenvectors in another (``u_eig_b``),
 each 784.48 x 191.34 um, beside the same four 64x64 memories
 (:doc:`specification`, section Six-memory derivative). It shares no outline
-or pin with ``sar_checker``, so we derived its floorplan again from its own
+or pin with ``sar_checker``, so its floorplan was derived again from its own
 netlist and data flow, with the rules of the sections above. The scripts are
 those of ``sar_checker`` with the derivative's settings in
 ``flow/levels/sar_checker_m6.mk`` (``MACRO_ROWS = columns``,
@@ -1231,8 +1231,8 @@ commit c815f17), as on ``sar_checker``, 0.61 um on Metal2 and Metal4
 against 1.02 um for three cuts. Because every stack is kept, the last
 tracks of global-route overflow stand in gcells under a strap pair, where
 each stack closes vertical tracks at its rail. A narrower stack closes
-fewer of them, so we took two cuts rather than drop stacks and lengthen the
-rail spans between them. The cost is in the drop, since two cuts have half
+fewer of them, so the stacks were made two cuts wide rather than dropping
+stacks and lengthening the rail spans between them. The cost is in the drop, since two cuts have half
 again the via resistance of three. At the top level's stated
 feed, with the flow's resistances, the drops ``VDD`` / ``VSS`` of the
 two-cut layout were (run m6-trial-h, whose layout equals the release

@@ -93,7 +93,7 @@ e0722ff on a clone of depth 1 in an empty folder.
 What the top must read again
 ----------------------------
 
-We compared revision 2.4's views with revision 2.3's by script.
+Revision 2.4's views were compared with revision 2.3's by script.
 ``scripts/compare_abstracts.py`` takes the two abstracts and pin order
 files, lists every difference of shapes, pin order and antenna figures, and
 then compares the rest of the LEF line for line. The Liberty views were

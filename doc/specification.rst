@@ -83,7 +83,7 @@ read is checked, spare fields included. A field that fails parity is still
 used as read (bits 14:0), so the point's results and block sums follow the
 formulas.
 
-We keep one parity bit per field because parity checking is an efficient
+One parity bit is kept per field because parity checking is an efficient
 and widely used code for concurrent error detection (P. Luo, C. Li and
 Y. Fei, *Concurrent Error Detection for Reliable SHA-3 Design*, slide 4).
 Parity cannot see a fault in the arithmetic. The two channels cover that by

@@ -336,8 +336,8 @@ twelve runs confirmed this. Only the
 random traffic of ``random`` starts over a latched cause (seed 2, twice with
 the early cause set), and that run checks no response.
 
-We took the refusal out of a copy of the register file (``run_request``
-and ``start_refused`` without ``cause_latched``) and made the twelve runs on
+The refusal was taken out of a copy of the register file (``run_request``
+and ``start_refused`` without ``cause_latched``) and the twelve runs were made on
 it in the team simulator. ``start_refusal`` fails with 59 misses, and the
 other eleven pass, as does ``RUN`` = 1 while running with a cause. The
 misses are:
@@ -642,8 +642,8 @@ Mutants
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic. It simulates each in a flattened copy of the RTL with the
 twelve runs and the ``NO_HIERARCHY`` fault bench, and a run that fails or
-hangs catches it. We ran ``signoff run signoff/sar_checker.toml --only
-lock,design,bench,coverage,mutants`` as drawn (run mutants-default) and with
+hangs catches it. ``signoff run signoff/sar_checker.toml --only
+lock,design,bench,coverage,mutants`` was run as drawn (run mutants-default) and with
 ``--seed`` 1 to 20 (runs mutants-seed-1 to mutants-seed-20). Every run
 passed every check. Run mutants-default gave:
 
@@ -973,9 +973,9 @@ mutant check runs.
 Survivors of the seeded draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors of the seeded draws are listed in the table above. We took
-those on the saturation test and on the run control first, and asked of each
-whether some legal input changes a port.
+The survivors of the seeded draws are listed in the table above. Those
+on the saturation test and on the run control were taken first, and each was
+asked whether some legal input changes a port.
 
 Four survivors on the saturation of results and projections are caught by
 a new part of ``fullscale``:
@@ -1040,7 +1040,7 @@ catches ``a_s2_sat`` stuck at 0 in ``fullscale`` and gives 28 of 30 and
 projection limit is caught in ``fullscale``, which gives 28 of 30 and 19 of
 20.
 
-The run control survivors are not caught. From the RTL we find no legal
+The run control survivors are not caught. A reading of the RTL finds no legal
 scenario in which the documents fix a port value that the mutant changes:
 
 - ``reg_file.sv:102`` ``running`` stuck at 1 in ``stop_request``
@@ -1064,7 +1064,7 @@ scenario in which the documents fix a port value that the mutant changes:
   only from above (done by L + 39), so a bench written from it cannot tell
   this from a fast Hermitian unit. A start right after such a stop is
   accepted earlier, and the next vector's first beat restarts the Hermitian
-  unit's count, so from the RTL we expect its products to be whole. This
+  unit's count, so by the RTL its products should be whole. This
   was not simulated.
 - ``reg_file.sv:344`` ``host_ack`` stuck at 1 (mutants-seed-5). The host
   handshake is then released whenever ``host_req`` is low, which differs only
@@ -1074,7 +1074,7 @@ scenario in which the documents fix a port value that the mutant changes:
 
 Four survivors (mutants-seed-3, -9, -10 and -11) keep a result register's
 clock gate enabled in every cycle. The comparator reads a result only with
-its valid flag, which is not gated, so we expect no output to change, but
+its valid flag, which is not gated, so by the RTL no output should change, but
 the sign-off's proof did not settle them. The fault bench does not catch
 them either, because its result register faults hold the gate's clock for a
 whole point, and so do not depend on the enable.
@@ -1157,8 +1157,8 @@ windows is word n of ``u_mat_a``. The level's own checks go through
 Checks on the RTL
 ~~~~~~~~~~~~~~~~~
 
-We ran ``signoff run signoff/sar_checker_m6.toml --only
-lock,design,bench,coverage,mutants`` on the RTL of commit 355835d, which
+``signoff run signoff/sar_checker_m6.toml --only
+lock,design,bench,coverage,mutants`` was run on the RTL of commit 355835d, which
 adds the channels' word flags (change C3), before the release's sign-off
 (run rtl-m6-b), and the fault bench and the clear bench on the same RTL.
 The sign-off of an earlier trial layout of the derivative (run m6-trial-f)

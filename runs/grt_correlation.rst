@@ -5,9 +5,9 @@ Release 2.2 is built at 6.666 ns with the repair at global route on
 (runs/global_route_overflow.rst, Revision 2.2). On the router's estimate that
 repair finds 112 failing endpoints at -0.405 ns and resizes 3,272 cells
 (3,119 up), yet the released layout signs off at +0.393 ns in the 150 MHz
-functional mode at the slow corner. We compared the estimate with the
-sign-off's extraction on the released databases, found where the estimate
-goes wrong, and judged a correction by running the global-route stage again.
+functional mode at the slow corner. This study compares the estimate with the
+sign-off's extraction on the released databases, finds where the estimate
+goes wrong, and judges a correction by running the global-route stage again.
 
 Method
 ------
@@ -88,8 +88,8 @@ corner's factor.
 
 These are what the file means to set, so the capacitance factor is applied
 once in the estimate, as it is once in the sign-off's SPEF. The sign-off
-extracts with the kit's rules file and the LEF's cut resistances. We
-reproduced its extraction from ``6_final.def``, and the SPEF was equal to
+extracts with the kit's rules file and the LEF's cut resistances. Its
+extraction was reproduced from ``6_final.def``, and the SPEF was equal to
 the sign-off's apart from the date and the capacitance unit.
 
 Correlation before
@@ -310,8 +310,8 @@ carries more capacitance. Its first nets:
 
 Over all 40,629 nets the estimate has 1.32 times the extracted wire
 capacitance (419.6 pF against 318.3 pF) and 1.76 times the resistance, and
-the median net 1.82 times the capacitance. We measured the estimate's own
-length by layer by giving the layers unit capacitances, and the routed
+the median net 1.82 times the capacitance. The estimate's own length was
+measured by layer by giving the layers unit capacitances, and the routed
 length from ``6_final.def``:
 
 .. list-table:: Signal wire length (mm), 39,695 nets
@@ -483,7 +483,7 @@ layouts were extracted as the sign-off extracts and timed as above.
      - +1.022 ns
 
 With fitted values the setup repair at global route has nothing to do, the
-cell area is 8,988 um2 smaller, and every extracted slack that we timed is
+cell area is 8,988 um2 smaller, and every extracted slack that was timed is
 the same or better. The router weights nets by slack, so the routes of
 grt-fit-on differ from the release's.
 
@@ -508,7 +508,7 @@ Not run
   Shift mode, the typical corner, power, drop, DRC, LVS and the electrical
   checks are unchecked, so the power figures above are the flow's, not the
   sign-off's.
-* Our timing of the released layout reads fast-corner hold at +0.086 ns
+* The project's own timing of the released layout reads fast-corner hold at +0.086 ns
   where the sign-off reads +0.084 ns.
 * The values were fitted on release 2.2's layout. The derivative (below) is
   the only other netlist and outline they were tried on; they should be

@@ -2,9 +2,9 @@ Power of release 2.0 on the workload (release-2.0)
 ==================================================
 
 The block draws 23.66 mW on the workload at the typical corner (1.2 V,
-25 C), by the sign-off's power check of run release-2.0. We split that
+25 C), by the sign-off's power check of run release-2.0. This study splits that
 figure by group, unit, register bank and memory to see where the 10% cut
-(2.37 mW) can come from, and we trace why the clock network rose from
+(2.37 mW) can come from, and traces why the clock network rose from
 5.57 mW in release 1.2.1 to 6.25 mW.
 
 The tables come from ``scripts/power_breakdown.py`` on the sign-off output
@@ -201,8 +201,8 @@ outputs drive 4.32 pF in place of 6.97 pF.
 So the cause is the tree's make-up, not longer wires and not activity. The
 tree options are the same in both releases (``flow/clock_tree.tcl`` and the
 tool settings did not change), and the tree stage built 885 cells for
-release 2.0 against 753, on the new placement of revision 2.0. We have not
-traced why it chose buffers over inverters there. A tree of release
+release 2.0 against 753, on the new placement of revision 2.0. Why it chose
+buffers over inverters there was not traced. A tree of release
 1.2.1's make-up should give back about 0.7 mW, which has not been tried.
 
 What can be recovered

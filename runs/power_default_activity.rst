@@ -9,8 +9,8 @@ derivative of release 3.0 draws 126.9 mW (run ir-feed-3.0), against
 220.8 mW on trial m6-trial-c before the word flags and 218.3 mW for
 ``sar_checker`` 2.2 at 137.5 MHz (238.1 mW at 150 MHz, run ir-feed-2.2).
 The workload power of the same drop runs went the other way, from 19.19 to
-19.99 mW. We split the three default-activity figures by group and unit and
-traced the fall.
+19.99 mW. This study splits the three default-activity figures by group and unit and
+traces the fall.
 
 What was run
 ------------
@@ -177,8 +177,8 @@ Imposing m6-trial-c's own activity on the derivative's cone inputs (its 64
 eigenvector capture registers and 104 vector copies, bit for bit, with the
 flags held at 1) gives 137.4 mW, channel B 35.0 mW and the cone 11.2 mW
 against 61.0 mW in m6-trial-c. The cone, not its inputs, makes the
-difference. We have not traced why synthesis arranged the products the
-other way round for the derivative. ``sar_checker``'s read-select
+difference. Why synthesis arranged the products the
+other way round for the derivative was not traced. ``sar_checker``'s read-select
 multiplexer stood where the flags stand, and its netlist keeps the
 arrangement of m6-trial-c, so 2.2 reads close to the trial.
 
@@ -218,7 +218,7 @@ by current, as a static drop is for the same spread of loads, 220.8 mW
 would give about 1.1% / 1.2% on the released layout and 238.1 mW about
 1.2% / 1.3%, still within the 3% limit. That is an estimate only, because
 the share of channel B in the current, and with it where the current is
-drawn, differs between the layouts. We left the check as it is.
+drawn, differs between the layouts. The check is left as it is.
 
 Not run or not checked
 ----------------------

@@ -3,7 +3,7 @@ Revision 2.1 at 150 MHz
 
 The 150 MHz grade runs ``clk`` at 6.666 ns and ``axi_clk`` at 13.332 ns,
 with the uncertainty (0.22 ns setup, 0.05 ns hold), derates and port budgets
-of the 137.5 MHz grade. Before anything was changed, we timed two layouts at
+of the 137.5 MHz grade. Before anything was changed, two layouts were timed at
 that period: the routed layout of release 2.1 as released (run reading-150),
 and the 2.1 flow run again with the clock at 6.666 ns and nothing else
 changed (run flow150-2.1: ``constraints/flow.sdc`` at 6.666 ns, and the
